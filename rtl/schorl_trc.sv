@@ -236,6 +236,7 @@ module schorl_trc (
   trc_rans u_rans (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
     .record_valid       (record_valid),
     .record_track       (record_track),
     .record_row         (record_row),

@@ -1,0 +1,48 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# The flow reads a copy of this file from its results folder, so it names the folder of the parts.
+set constraints constraints
+if {[info exists ::env(TOP_CONSTRAINTS)]} {
+  set constraints $::env(TOP_CONSTRAINTS)
+}
+
+source $constraints/schorl_trc_clocks.sdc
+
+# SCAN MODE
+# Sign-off holds scan_en in each mode. The flow reads this file without SIGNOFF_MODE and leaves scan_en
+# free, so that repair sees the shift paths as well as the functional ones.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have only a typical view, so they carry twice the derate of the cells.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# OUTSIDE DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk rst_n presetn}]
+set data_inputs [get_ports {cl_valid cl_data[*] out_ready pt_in[*] psel penable pwrite paddr[*] pwdata[*] scan_en scan_in[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge [at_mean_arrival pclk]
+
+source $constraints/schorl_trc_cluster.sdc
+source $constraints/schorl_trc_output.sdc
+source $constraints/schorl_trc_passthru.sdc
+source $constraints/schorl_trc_apb.sdc
+source $constraints/schorl_trc_scan.sdc
+source $constraints/schorl_trc_crossings.sdc

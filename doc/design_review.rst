@@ -1,0 +1,152 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+A second set of cases was found later by reading the plan and the requirements. Each row gives the
+failing case, its severity, the fix now in the specification, and the bench run (``+test=NAME``) or
+flow step that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The filter updates with the raw residual while the decoder sees only the symbol, so a
+       clamped or rounded residual makes the two track states part for good.
+     - high
+     - The update uses the reconstructed residual. First clusters and clusters whose residual
+       would clamp are sent raw and re-initialize the track. The model holds a decoder.
+     - ``roundtrip``: stream compared with the model, whose decoder rebuilds every cluster within
+       one step and every track state exactly; track states read back over APB.
+   * - DR-2
+     - A core reset in mid-traffic leaves the track store ahead of the stream, and random SRAM
+       contents after power-up look like valid tracks.
+     - high
+     - A 512-bit track-valid register in flops, cleared by ``rst_n``. A track whose bit is clear is
+       re-initialized. The first frame after a reset carries the restart bit.
+     - ``resets``; gate simulation from random starts.
+   * - DR-3
+     - With ``out_ready`` low, accepted clusters that cannot stall would find the symbol FIFO full.
+     - medium
+     - Each accepted cluster reserves a record entry at accept. ``cl_ready`` follows the credits.
+     - ``backpressure``
+   * - DR-4
+     - An APB track-store write races the filter's read and write-back of the same track.
+     - medium
+     - TS_CMD only while hold keeps ``cl_ready`` low and the filter is drained, else ``pslverr``.
+       The column word is written whole, so no read-modify-write is needed.
+     - ``apb_store``
+   * - DR-5
+     - A core reset clears the read data after the core acknowledged a read, and the read
+       completes with zero data and no error.
+     - medium
+     - Crossing registers are not reset. A copy of the core reset in ``pclk`` ends the access with
+       ``pslverr``. Minimum reset lengths cover both synchronizers.
+     - ``resets``
+   * - DR-6
+     - The planned loop table was not a valid modulo schedule.
+     - medium
+     - ``scripts/trc_schedule.py`` places every term, proves lanes, readiness and loop for 6 to 10
+       lanes, and fails above 40 cycles.
+     - schedule proof in CI; ``workload`` prints ``loop_cycles``.
+   * - DR-7
+     - A cluster accepted off the issue grid waits inside the loop, which grows to 43 to 46 cycles.
+     - high
+     - ``cl_ready`` rises only in the cycle before a grid edge.
+     - ``grid_phases``
+   * - DR-8
+     - Prediction taken off the array breaks the statement of work, and putting it back gives
+       96 products.
+     - medium
+     - Prediction stays on the array. The structure of H and power-of-two measurement variances
+       move the y and z block to shifts and four narrow products. The array takes 56 products.
+     - model product count; ``workload`` prints ``mclusters_per_s``.
+   * - DR-9
+     - A lane count chosen by cell count alone can miss the throughput goal.
+     - high
+     - The schedule table gives II and loop for 6 to 10 lanes, and the lane count is chosen from
+       counted cells within the counts that meet 112 M clusters/s.
+     - trial-synthesis run record.
+   * - DR-10
+     - A handshake completes into logic that is being reset.
+     - medium
+     - ``cl_ready`` and ``pready`` take the first stage of their reset synchronizer and fall one edge
+       before the reset reaches the logic.
+     - ``resets``
+   * - DR-11
+     - Mirrored column pairs give four channels, not seven, and rows beside a macro need 14 um.
+     - medium
+     - Three shared channels of 256 bits and column 0 facing west. The floorplan script sizes
+       channels from the macro list.
+     - floorplan check in CI.
+   * - DR-12
+     - With one accumulator per lane, a two-product term holds a lane for two slots and most lane
+       counts cannot be scheduled.
+     - high
+     - The return path sums the two products of a term from any two lanes issued in one cycle.
+     - schedule proof for 6 to 10 lanes.
+   * - DR-13
+     - The field row did not fit the outline.
+     - medium
+     - Column 0 faces west, the output register sits beside the staging macro, and the floorplan
+       script checks the width sum before placing.
+     - floorplan script, seen to fail on a narrow outline; floorplan check in CI.
+   * - DR-14
+     - The pass-through corridor was too narrow for 288 pins at two M7 tracks.
+     - medium
+     - A corridor of about 40 um, a window in the M7 straps, and pins placed by script at
+       matching x.
+     - floorplan check in CI (pin sides, matching x and layer).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A track number reused without a reset inherits the finished track's state.
+     - high
+     - A first-cluster flag in ``cl_data`` forces re-initialization.
+     - ``first_reuse``
+   * - 2
+     - A cluster far from its prediction is clamped and cannot be rebuilt.
+     - high
+     - A symbol value beyond 127 sends the cluster raw and re-initializes the track.
+     - ``first_reuse``
+   * - 3
+     - The same-track check cannot see the cluster that ``cl_ready`` is about to accept, so a
+       cluster delayed by back-pressure meets its successor in flight.
+     - high
+     - The offered cluster is registered before ``cl_ready`` rises for it, and the source holds
+       ``cl_valid`` and ``cl_data`` until the transfer.
+     - ``hazard``
+   * - 4
+     - The first frame after power-up is coded with unwritten tables.
+     - medium
+     - Hold is set by the core reset, and a pending swap takes effect as soon as no frame is open.
+     - ``tables``
+   * - 5
+     - Table writes during a pending swap corrupt the set about to become active.
+     - medium
+     - Table writes are refused with ``pslverr`` while a swap is pending, shown in STATUS.
+     - ``tables``
+   * - 6
+     - At the minimum core reset length an aborted APB write still executes after the reset.
+     - medium
+     - The core side does not carry out a request it saw before or during its reset.
+     - ``resets``

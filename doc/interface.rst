@@ -1,0 +1,340 @@
+schorl-TRC interface
+====================
+
+This document gives what is seen at the ports and registers of ``schorl_trc``. The numbers and
+formats of the filter and the stream are in the specification, and the reference model in
+``model/`` is their exact definition.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 900 MHz in function, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``cl_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - cluster offered
+   * - ``cl_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - cluster accepted at this edge if ``cl_valid`` is high
+   * - ``cl_data``
+     - in
+     - 128
+     - clk
+     - west
+     - cluster, fields below
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - output word offered
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - output word taken at this edge if ``out_valid`` is high
+   * - ``out_data``
+     - out
+     - 256
+     - clk
+     - east
+     - frame header or data word
+   * - ``pt_in``
+     - in
+     - 288
+     - clk
+     - north
+     - neighbouring slice's stream
+   * - ``pt_out``
+     - out
+     - 288
+     - clk
+     - south
+     - ``pt_in`` delayed by exactly two clock cycles
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - pclk
+     - south
+     - APB control
+   * - ``paddr``
+     - in
+     - 12
+     - pclk
+     - south
+     - byte address, bits 1:0 ignored
+   * - ``pwdata``
+     - in
+     - 32
+     - pclk
+     - south
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - pclk
+     - south
+     - read data, zero on an error
+   * - ``pready``
+     - out
+     - 1
+     - pclk
+     - south
+     - transfer ends
+   * - ``pslverr``
+     - out
+     - 1
+     - pclk
+     - south
+     - transfer ends with an error, valid with ``pready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, low in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17 each
+     - clk, pclk
+     - south
+     - chains 0 to 15 on ``clk``, chain 16 on ``pclk``
+
+Every input is registered at the edge and every output comes from a flop.
+
+Cluster input
+-------------
+
+.. list-table:: ``cl_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - track number, 0 to 511
+   * - 16:9
+     - pad row
+   * - 17
+     - first cluster of a track: initialize the track whatever its valid bit says
+   * - 37:18
+     - y, two's complement, coordinate units
+   * - 57:38
+     - z, two's complement, coordinate units
+   * - 127:58
+     - reserved, ignored
+
+A transfer takes place at a rising edge of ``clk`` at which ``cl_valid`` and ``cl_ready`` are both
+high. The source must raise ``cl_valid`` without waiting for ``cl_ready``, and must hold
+``cl_valid`` and ``cl_data`` unchanged until the transfer. The block registers the offered
+cluster, checks its track, and raises ``cl_ready`` for exactly one cycle, in the cycle before a
+grid edge, when all of these hold:
+
+- the offered cluster has been seen for at least one cycle;
+- no earlier cluster of the same track is in flight, that is, its accept edge was at least 37
+  cycles (the loop plus one) before this edge;
+- a record credit is free;
+- the hold bit is clear and neither reset is active in the core.
+
+Grid edges come every II cycles (7 at 8 lanes) from the release of the core reset. Two clusters
+of one track are therefore accepted at least 42 cycles apart at 8 lanes, and that spacing, seen
+at the port, bounds the loop from accept to write-back.
+
+Compressed output
+-----------------
+
+A word moves at a rising edge at which ``out_valid`` and ``out_ready`` are both high. The stream is
+a sequence of frames, each a header word and its data words (see the specification). The block
+holds ``out_data`` stable while ``out_valid`` is high and ``out_ready`` is low. ``out_ready`` may be
+held low for any time.
+
+Pass-through
+------------
+
+``pt_out`` equals ``pt_in`` delayed by exactly two rising edges of ``clk``, bit for bit, whatever
+the state of the resets and the hold bit. ``pt_out[i]`` leaves the south edge at the x position at
+which ``pt_in[i]`` enters the north edge, on the same layer.
+
+APB registers
+-------------
+
+Addresses are byte offsets. Every register is 32 bits. Undefined bits read as zero and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x7C350001
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x1
+     - [0] hold, [1] swap (write 1 to request, reads the pending flag), [2] flush (write 1, reads 0)
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x10
+     - [0] drained, [1] swap pending, [2] active table set, [3] frame open, [4] encoder idle, [5] hold
+   * - 0x00C
+     - FRAME
+     - RW
+     - 0x20
+     - [7:0] clusters per frame (0 acts as 1), [23:8] idle limit in cycles (0 is off)
+   * - 0x010
+     - FILTER
+     - RW
+     - 0x44
+     - [3:0] ry, [7:4] rz, [11:8] qshift, two's complement
+   * - 0x014
+     - INIT_P22
+     - RW
+     - 0x1000
+     - [19:0] initial p22
+   * - 0x018
+     - INIT_P33
+     - RW
+     - 0x1000
+     - [19:0] initial p33
+   * - 0x01C
+     - INIT_P44
+     - RW
+     - 0x1000
+     - [19:0] initial p44
+   * - 0x020
+     - TS_ADDR
+     - RW
+     - 0
+     - [8:0] track, [18:16] column 0 to 6
+   * - 0x024
+     - TS_WDATA_LO
+     - RW
+     - 0
+     - bits 31:0 of the column word to write
+   * - 0x028
+     - TS_WDATA_HI
+     - RW
+     - 0
+     - bits 63:32 of the column word to write
+   * - 0x02C
+     - TS_CMD
+     - WO
+     -
+     - write 1 to read the addressed column into TS_RDATA, 2 to write TS_WDATA into it
+   * - 0x030
+     - TS_RDATA_LO
+     - RO
+     - 0
+     - bits 31:0 of the column word read
+   * - 0x034
+     - TS_RDATA_HI
+     - RO
+     - 0
+     - bits 63:32 of the column word read
+   * - 0x038
+     - CLUSTERS
+     - RO
+     - 0
+     - clusters accepted since the core reset
+   * - 0x03C
+     - FRAMES
+     - RO
+     - 0
+     - frames sent since the core reset
+   * - 0x800 to 0xBFC
+     - TABLE_Y
+     - RW
+     -
+     - shadow table entry (offset - 0x800) / 4 of context y
+   * - 0xC00 to 0xFFC
+     - TABLE_Z
+     - RW
+     -
+     - shadow table entry (offset - 0xC00) / 4 of context z
+
+Writes to read-only registers are ignored without an error. An access to a core register takes
+five ``pclk`` cycles including the setup phase, and ID and errors found in ``pclk`` take two.
+
+Column c of the track store holds bits ``64c+63:64c`` of the track word. The reset values of the
+core registers are restored by ``rst_n``, and ID is constant. Tables and the track store are
+SRAMs and keep their contents through both resets.
+
+An access ends with ``pslverr`` high, ``prdata`` zero and no effect in these cases:
+
+- the address is not in the table above;
+- TS_CMD is written while hold is clear or the filter is not drained, with a value other than
+  1 or 2, or with column 7 in TS_ADDR;
+- a table entry is written while a swap is pending;
+- a core reset is active at any point of the access, as seen in ``pclk``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB track-store access and a filter read or write of the same SRAM
+     - cannot meet: TS_CMD is refused unless hold keeps ``cl_ready`` low and the filter is drained
+   * - a cluster of a track and the write-back of the previous cluster of that track
+     - the later cluster is not accepted until the write-back has been done
+   * - a table write and a pending swap
+     - the write is refused with ``pslverr`` until the swap has taken effect
+   * - a swap request and an open frame
+     - the swap waits until the frame closes, then takes effect
+   * - a swap request while held and drained with no open frame
+     - takes effect within a few cycles
+   * - a flush request and an empty frame
+     - nothing is sent
+   * - a cluster with the first flag on a track in flight
+     - the same-track rule applies first, then the cluster re-initializes the track
+   * - hold set while a cluster is being granted
+     - a cluster whose ``cl_ready`` is already high is accepted and completes
+   * - an APB access and a core reset
+     - the access ends with ``pslverr``, and an aborted write has no effect after the reset

@@ -1,0 +1,376 @@
+schorl-TRC specification
+========================
+
+schorl-TRC refits one TPC track for every incoming cluster and compresses the cluster to two
+residual symbols. A cluster arrives on the west edge already tagged with its track number. We read
+that track's helix state and covariance from the track store, propagate them to the cluster's pad
+row, form the y and z residuals, scale each residual by a power-of-two step that follows its
+predicted error, and quantize it to a symbol. Four interleaved rANS coders pack the symbols into
+frames of 256-bit words that leave on the east edge. The same pass computes the Kalman gain and
+writes the updated track back, using the reconstructed residual so that a decoder that sees only
+the stream keeps exactly the same track states. A 288-bit stream from the neighbouring slice
+crosses the block from north to south through two register stations.
+
+The block is built in ASAP7. The core clock ``clk`` runs at 900 MHz (1.111 ns) and the APB clock
+``pclk`` at 100 MHz, asynchronous to it. Sign-off is at SS, 0.63 V, 100 C, with hold also at FF.
+Ports and registers are specified in the interface document. The Python reference model in
+``model/`` is the bit-exact definition of every number below, and the testbench checks the RTL
+against it.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level or unit
+     - Module
+     - Job
+   * - top
+     - ``schorl_trc``
+     - everything below, the macros and the pass-through
+   * - hardened partition
+     - ``trc_mac_lane``
+     - one 20x20 signed multiply: operand register and two stages, placed ``LANES`` times
+   * - cluster ingest
+     - ``trc_ingest``
+     - port and peek registers, ``cl_ready``, input register
+   * - track scheduler
+     - ``trc_sched``
+     - issue grid, same-track hazard, record credits, hold, 512-bit track-valid register
+   * - track store
+     - ``trc_track_store``
+     - 14 SRAMs, slice, transport and write registers, APB access
+   * - propagation and residuals
+     - ``trc_prop``
+     - working set, coefficients, operand crossbar, return-path adder, quantizer, write-back
+   * - multiplier array
+     - ``trc_mac_array``
+     - the ``LANES`` lane instances
+   * - reciprocal unit
+     - ``trc_recip``
+     - 1/det(S), the inverse of S and the narrow update of the y and z block
+   * - rANS encoder and packer
+     - ``trc_rans``, ``trc_packer``
+     - record FIFO, tables, four coders, frames, staging memory and output register
+   * - register file
+     - ``trc_regfile``, ``trc_apb_if``
+     - APB slave, clock-domain handshake, control and status registers
+   * - pass-through
+     - ``trc_passthru``
+     - two register stations, no reset and no logic
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``trc_sram_*``, ``trc_clock_gate``,
+``trc_sync`` and ``trc_reset_sync``.
+
+Track state and fixed-point formats
+-----------------------------------
+
+Cluster coordinates are 20-bit two's complement numbers in coordinate units (u). The track state
+holds five parameters and the 15 distinct terms of their symmetric covariance, 20 bits each.
+A stored integer ``v`` means ``v * 2**e`` in units of u and pad rows, with the exponents below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Meaning
+     - State exponent
+     - Covariance exponent per index
+   * - x0
+     - y at the last pad row
+     - -2
+     - -1
+   * - x1
+     - z at the last pad row
+     - -2
+     - -1
+   * - x2
+     - dy per row
+     - -8
+     - -5
+   * - x3
+     - dz per row
+     - -8
+     - -5
+   * - x4
+     - d2y per row squared
+     - -14
+     - -9
+
+The covariance term ``pij`` has exponent ``c_i + c_j``. The gains of rows 2, 3 and 4 have exponents
+-16, -16 and -19, and the inverse of S has exponent -18. Each derivative order steps the state
+exponent by 6 and the covariance exponent by 4, so both products of every two-product term land
+on one scale and need one shift.
+
+The 448-bit track-store word holds x0 to x4 and then p00, p01, p02, p03, p04, p11, p12, p13, p14,
+p22, p23, p24, p33, p34, p44, 20 bits each from bit 0, followed by the last pad row in bits
+407:400 and a saturating hit count in bits 415:408. Bits 447:416 are written as zero.
+
+Rounding is round half up by an arithmetic shift (``shift_round``), and every stored value
+saturates to 20 bits. Terms add into 23-bit accumulators, and a value is saturated when it is
+read, so the order in which terms land does not change the result.
+
+Filter arithmetic
+-----------------
+
+**Propagation.** With the row step ``a = row - last_row`` (at most 15 rows either way), the
+transition is ``x0 += a x2``, ``x1 += a x3``, ``x2 += a x4``, a constant-curvature model in row
+steps. The covariance becomes ``P' = F P F'`` with ``F = I + a N``, where N shifts each parameter
+onto its derivative. Each term of ``P'`` is ``P`` plus a linear term (one or two products with the
+coefficient ``a``, or one with ``2a`` on the diagonal) and at most one product with ``a**2``.
+The coefficients ``a``, ``2a`` and ``a**2`` are formed once per cluster by narrow logic.
+
+**Innovation.** H selects y and z. ``S = H P' H' + R`` with ``R = diag(2**ry, 2**rz)`` u squared,
+where ``ry`` and ``rz`` are set by register. Powers of two turn every product with R into a shift.
+The accumulators of ``s00`` and ``s11`` are preset with ``p00 + Ry`` and ``p11 + Rz``.
+
+**Residuals and symbols.** The residual ``r = 4 m - x'`` is in the state's units. Its step exponent
+is ``k = clamp(floor((msb(s) + 2) / 2) + qshift, 0, 12)``, where ``msb(s)`` is the position of the
+leading one of the predicted variance, so the step is the predicted sigma rounded to a power of
+two and scaled by ``2**qshift``. The symbol value is ``q = shift_round(r, k)`` and the
+reconstructed residual is ``q << k``. A symbol is sent as ``q + 128``.
+
+**Inverse.** ``det = s00 s11 - s01**2`` is kept exact (41 bits). Its leading one at bit ``e`` and
+the next eight bits index a 256-entry table ``round(2**18 / (256 + i))``, and
+``si = saturate(shift_round(adj(S) * table, e - 10))``.
+
+**Gain and update.** Because H selects y and z, gain rows 0 and 1 equal ``I - R S^-1``, the y and
+z block of the new covariance is ``R - R S^-1 R``, and the cross terms are ``K R``. These become
+shifts of ``si`` and ``K`` by the powers of two in R, and the update of x0 and x1 needs four narrow
+products of ``si`` with the symbol values, all on the reciprocal unit. The array computes gain
+rows 2 to 4 (``K = P' H' S^-1``), the state update of x2 to x4 with the reconstructed residuals,
+and the covariance block of parameters 2 to 4.
+
+**Array products.** One cluster costs 56 array products in 37 terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Terms
+     - Products
+   * - prediction of x0, x1, x2
+     - 3
+     - 3
+   * - prediction of the covariance
+     - 18
+     - 21
+   * - det(S)
+     - 1
+     - 2
+   * - gain rows 2 to 4
+     - 6
+     - 12
+   * - state and covariance update
+     - 9
+     - 18
+   * - total
+     - 37
+     - 56
+
+**Re-initialization.** A cluster is sent raw and initializes its track with ``x = (4y, 4z, 0, 0, 0)``,
+``p00 = Ry``, ``p11 = Rz``, ``p22``, ``p33``, ``p44`` from the INIT registers and the other terms zero,
+when any of these holds: the first-cluster flag in ``cl_data`` is set, the track's valid bit is
+clear, the row step exceeds 15, ``s00`` or ``s11`` is not positive, a symbol value exceeds 127 in
+magnitude, or det is not positive. The flag lets the cluster finder reuse a track number without
+a reset, and the residual test sends a cluster that would clamp as raw coordinates, so every
+cluster is rebuilt within one step of its true position. A re-initialized track has hit count 1.
+
+Static schedule
+---------------
+
+The filter runs a static modulo schedule. A cluster is accepted only at a grid edge, one in every
+II cycles, and once accepted it never stalls, so the loop from accept to write-back has one fixed
+length. The return path sums the two products of a term from any two lanes issued in the same
+cycle, so slots are interchangeable and ``II = ceil(56 / LANES)``. ``scripts/trc_schedule.py``
+places every term, proves lane use, operand readiness and the loop, writes the schedule package
+``rtl/trc_schedule_pkg.sv``, and fails above 40 cycles.
+
+.. list-table:: Schedule by lane count (from ``scripts/trc_schedule.py --table``)
+   :header-rows: 1
+
+   * - Lanes
+     - II
+     - M clusters/s at 900 MHz
+     - Loop cycles
+   * - 6
+     - 10
+     - 90.0
+     - 37
+   * - 7
+     - 8
+     - 112.5
+     - 33
+   * - 8
+     - 7
+     - 128.6
+     - 36
+   * - 9
+     - 7
+     - 128.6
+     - 36
+   * - 10
+     - 6
+     - 150.0
+     - 33
+
+Cycle 0 is the accept edge. The table below is for 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - accept into the input register, track number from the peek register on the SRAM address pins
+   * - 1
+     - SRAM read data into the slice register in the channel
+   * - 2
+     - transport register at the compute band, state in the working set
+   * - 3
+     - row step coefficients and accumulator presets, prediction issue starts
+   * - 8
+     - S complete, residuals start
+   * - 10
+     - symbol values and reconstructed residuals
+   * - 12
+     - det(S) complete, record to the encoder
+   * - 16
+     - inverse of S
+   * - 33
+     - all updated values complete, write-back word to the track store
+   * - 34, 35
+     - transport register back, write register in the channel
+   * - 36
+     - SRAM write
+
+An array term issued in cycle t is registered by the lane at edge t+1, multiplied in two stages,
+and added into its accumulator at edge t+4. The next cluster of the same track reads the store at
+its accept edge, so it is accepted no earlier than 37 cycles after the previous one. With II = 7
+that is the grid edge 42 cycles later, so at 8 lanes a track whose clusters come exactly 40 cycles
+apart loses two cycles. The loop itself is not lengthened.
+
+Stream format
+-------------
+
+The encoder turns each cluster into one record. Records are packed in arrival order into frames.
+
+.. list-table:: Record kinds
+   :header-rows: 1
+
+   * - Kind
+     - Meaning
+     - Payload before the header, in stream order
+   * - 0
+     - coded
+     - the renormalization bytes of the y symbol, then of the z symbol
+   * - 1
+     - raw, track re-initialized
+     - y and z, 20 bits each, 5 bytes little-endian
+   * - 2
+     - bypass
+     - the two symbols as bytes, used when either has zero frequency in the frame's tables
+
+Each record ends with a 3-byte header holding the track number in bits 8:0, the pad row in bits
+16:9 and the kind in bits 18:17. Byte ``i`` of a word is bits ``8i+7:8i``.
+
+**Coders.** The n-th coded record of a frame codes y on coder ``2n mod 4`` and z on coder
+``2n+1 mod 4``. Each coder keeps a 24-bit state, starts a frame at ``2**16``, and for a symbol with
+frequency f and cumulative frequency c (scale 4096) emits the state's low byte while the state is
+at least ``f << 12``, then sets ``state = ((state / f) << 12) + state mod f + c``. Tables are 256
+entries of 32 bits with the frequency in bits 12:0 and the cumulative frequency in bits 27:16. A
+valid table has frequencies summing to 4096 over symbols 1 to 255.
+
+**Frames.** A frame is a header word followed by ``ceil(bytes / 32)`` data words, the last padded
+with zero bytes.
+
+.. list-table:: Frame header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - sync, 0x5A7C
+   * - 16
+     - restart, set in the first frame after a core reset
+   * - 17
+     - table set used by this frame
+   * - 31:24
+     - records in the frame
+   * - 39:32
+     - coded records in the frame
+   * - 50:40
+     - data bytes
+   * - 79:64
+     - frame sequence number, zero after a core reset
+   * - 103:80, 127:104, 151:128, 175:152
+     - final states of coders 0 to 3
+
+A frame closes after the record that brings it to the FRAME clusters setting or beyond 1012 bytes,
+on a flush request, or when it has been open without a new record for the idle limit. An empty
+frame is never sent. A decoder reads a frame from its end: the coder states from the header,
+then each record's header, payload and symbols backwards, and it replays the filter from the
+decoded records. ``model/trc_stream.py`` holds the encoder and the decoder.
+
+**Tables.** Each context (y and z) has two table copies. The coders read the active set and APB
+writes the shadow set. A swap request is pending until no frame is open, and then takes effect at
+once. The table set is latched when a frame opens, so one frame never mixes two sets. The coders
+take their table words when a record is issued, so records still waiting in the FIFO at a swap are
+coded with the new set, as the frame header says. The 24-bit coder state relies on
+``cum + freq <= 4096`` for every entry.
+
+Back-pressure
+-------------
+
+Every accepted cluster reserves one entry of the 8-entry record FIFO in front of the coders, so a
+cluster that can no longer stall always finds room for its record. ``cl_ready`` is held low while
+no credit is free, while the same track is in flight, while hold is set, and during reset.
+``out_ready`` held low therefore stops the input after at most eight clusters and loses nothing.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous. In scan shift both run at 100 MHz with ``scan_en`` high.
+Every register uses a synchronous reset behind a two-flop synchronizer in its own domain, because
+no ASAP7 scan flop has an asynchronous reset. The ready outputs take the first stage of their
+synchronizer, so ``cl_ready`` and ``pready`` fall one edge before the reset reaches the logic behind
+them and no transfer completes into logic that is being reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it clears
+     - What it keeps
+   * - ``rst_n``
+     - clusters in flight, the track-valid bits, the record FIFO, coders, packer and staging halves,
+       the core registers (hold is set), the frame sequence number; the next frame has the restart bit
+     - track store and table SRAMs, the APB side, the pass-through
+   * - ``presetn``
+     - the APB slave and its side of the handshake
+     - everything in the core, including configuration
+
+After a core reset every track's next cluster is sent raw and re-initializes the track, so a
+decoder that starts at the restart frame rebuilds every track. An APB access that meets a core
+reset ends with ``pslverr``, and the core side does not carry out a request that it saw before or
+during its reset. An access in progress when ``presetn`` falls is abandoned and may or may not
+have taken effect in the core. The first access after either reset is served normally.
+
+Minimum lengths, which hold in function and in scan shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must cover
+   * - ``rst_n``
+     - 60 ns (6 ``pclk`` periods)
+     - its own synchronizer, the copy that reaches ``pclk`` (so the APB side sees every core reset),
+       and the withdrawal of an aborted request seen back in ``clk``: 2 ``pclk`` + 4 ``clk`` periods,
+       which is 60 ns in shift
+   * - ``presetn``
+     - 70 ns (7 ``pclk`` periods)
+     - a late acknowledge of a request cut short by the reset rises and falls while the APB side is
+       still in reset: 3 ``pclk`` + 4 ``clk`` periods, which is 70 ns in shift

@@ -1,0 +1,32 @@
+FLOW_HOME ?= /opt/orfs/flow
+LANE_WORK = $(CURDIR)/build/lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/trc_mac_lane/base
+LANE_VIEWS = $(LANE_WORK)/views
+
+# DFFHQx4 has no scan twin, and the platform's config.mk overwrites DONT_USE_CELLS unless make gets it here.
+LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LANE_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+	WORK_HOME=$(LANE_WORK) DONT_USE_CELLS="$(LANE_DONT_USE)"
+
+.PHONY: lane-synth lane-place lane-route lane-final lane-views
+
+lane-synth:
+	$(LANE_MAKE) synth
+
+lane-place: lane-synth
+	$(LANE_MAKE) place
+
+lane-route: lane-place
+	$(LANE_MAKE) cts route
+
+lane-final: lane-route
+	$(LANE_MAKE) finish
+
+# One session for each corner: with both loaded, write_timing_model gives the fast view the slow clock-to-output.
+lane-views: lane-final
+	mkdir -p $(LANE_VIEWS)
+	$(LANE_MAKE) run CORNERS=slow LANE_VIEWS=$(LANE_VIEWS) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_slow
+	$(LANE_MAKE) run CORNERS=fast LANE_VIEWS=$(LANE_VIEWS) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_fast
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/trc_mac_lane.gds

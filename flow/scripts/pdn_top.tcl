@@ -1,0 +1,35 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, on which the chip's M8 lands.
+# floorplan_top.py sets the M7 pitch and offset so that one gap between strap pairs holds the corridor.
+source $::env(TOP_FLOORPLAN_TCL)
+lassign $floorplan_m7_straps m7_offset m7_pitch m7_width m7_spacing
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen stacks the V6 cuts 34 nm apart and the deck wants 45, so the cut pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM GRID
+# The SRAMs' M4 supply bars join the core grid's M5 straps that cross them.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_256x32 fakeram7_64x256} \
+  -halo [lrepeat 4 $floorplan_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# LANE GRID
+# A lane ends its grid on M5 straps, which join the top's M6 straps above it.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells trc_mac_lane -halo [lrepeat 4 $floorplan_halo]
+add_pdn_connect -grid lanes -layers {M5 M6}

@@ -1,0 +1,32 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+TOP_WORK = $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/schorl_trc/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/schorl_trc/base
+TOP_FLOORPLAN = $(TOP_WORK)/floorplan
+LANE_VIEWS ?= $(CURDIR)/build/lane/views
+LANE_REPORTS ?= $(CURDIR)/build/lane/reports/asap7/trc_mac_lane/base
+
+# DFFHQx4 has no scan twin, and the platform's config.mk overwrites DONT_USE_CELLS unless make gets it here.
+# RVT is read only for the clock gate that the wrapper names.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	LANE_VIEWS=$(LANE_VIEWS) TOP_FLOORPLAN=$(TOP_FLOORPLAN)
+
+.PHONY: top-synth top-floorplan top-place
+
+top-synth:
+	$(TOP_MAKE) synth
+
+top-floorplan: top-synth
+	$(PYTHON) flow/floorplan_top.py \
+		--top-stat $(TOP_REPORTS)/synth_stat.txt \
+		--lane-stat $(LANE_REPORTS)/synth_stat.txt \
+		--lane-lef $(LANE_VIEWS)/trc_mac_lane.lef \
+		--schedule rtl/trc_schedule_pkg.sv \
+		--out $(TOP_FLOORPLAN)
+	$(TOP_MAKE) floorplan
+
+top-place: top-floorplan
+	$(TOP_MAKE) place

@@ -1,0 +1,519 @@
+// Inverse of the innovation covariance, and the narrow updates beside the array.
+module trc_recip
+  import trc_schedule_pkg::*;
+(
+  input  logic               clk,
+  input  logic [3:0]         cfg_ry,
+  input  logic [3:0]         cfg_rz,
+
+  // INVERSE
+  input  logic signed [40:0] det,          // cycle CYCLE_DET_READY-1
+  input  logic signed [19:0] s00,          // cycle CYCLE_DET_READY+2
+  input  logic signed [19:0] s01,
+  input  logic signed [19:0] s11,
+  output logic signed [19:0] si00,         // cycle CYCLE_SI_READY-1
+  output logic signed [19:0] si01,
+  output logic signed [19:0] si11,
+
+  // POSITION UPDATE INPUTS, CYCLE_SIDE_START
+  input  logic signed [19:0] side_si00,
+  input  logic signed [19:0] side_si01,
+  input  logic signed [19:0] side_si11,
+  input  logic signed [7:0]  side_q_y,
+  input  logic signed [7:0]  side_q_z,
+  input  logic [3:0]         side_step_y,
+  input  logic [3:0]         side_step_z,
+  input  logic signed [19:0] side_xp0,
+  input  logic signed [19:0] side_xp1,
+
+  // COVARIANCE UPDATE INPUTS, CYCLE_UPDATE_READY-2
+  input  logic signed [19:0] scale_si00,
+  input  logic signed [19:0] scale_si01,
+  input  logic signed [19:0] scale_si11,
+  input  logic signed [19:0] scale_gain [6],   // k20, k21, k30, k31, k40, k41
+
+  // RESULTS, CYCLE_UPDATE_READY-1
+  output logic signed [19:0] new_x0,
+  output logic signed [19:0] new_x1,
+  output logic signed [19:0] new_p00,
+  output logic signed [19:0] new_p01,
+  output logic signed [19:0] new_p11,
+  output logic signed [19:0] new_cross [6]     // p02, p12, p03, p13, p04, p14
+);
+
+  import trc_arith_pkg::*;
+
+  if (RECIP_LATENCY != 4) begin : g_recip_latency
+    $error("trc_recip has five stages from the pair sum of det, RECIP_LATENCY must be 4");
+  end
+
+  if (SIDE_UPDATE_LATENCY != 4) begin : g_side_latency
+    $error("trc_recip has three stages before the write register, SIDE_UPDATE_LATENCY must be 4");
+  end
+
+  // NORMALIZE
+  // det is below 2^38 whenever it is positive; other values escape and are not used.
+  logic [5:0]  exponent;
+  logic [5:0]  exponent0_q;
+  logic [37:0] det0_q;
+
+  always_comb begin
+    exponent = '0;
+    for (int b = 0; b < 38; b++) begin
+      if (det[b]) begin
+        exponent = 6'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exponent0_q <= exponent;
+    det0_q      <= det[37:0];
+  end
+
+  // The leading one moves to bit 37, and the eight bits below it index the table.
+  logic [7:0]  index;
+  logic [7:0]  index1_q;
+  logic [5:0]  exponent1_q;
+
+  assign index = 8'((det0_q << (6'd37 - exponent0_q)) >> 29);
+
+  always_ff @(posedge clk) begin
+    index1_q    <= index;
+    exponent1_q <= exponent0_q;
+  end
+
+  // RECIPROCAL TABLE
+  // Entry i is round(2^18 / (256 + i)), from 513 to 1024.
+  logic [10:0] mantissa;
+  logic [10:0] mantissa2_q;
+  logic [5:0]  exponent2_q;
+
+  always_comb begin
+    case (index1_q)
+      8'd0: mantissa = 11'd1024;
+      8'd1: mantissa = 11'd1020;
+      8'd2: mantissa = 11'd1016;
+      8'd3: mantissa = 11'd1012;
+      8'd4: mantissa = 11'd1008;
+      8'd5: mantissa = 11'd1004;
+      8'd6: mantissa = 11'd1001;
+      8'd7: mantissa = 11'd997;
+      8'd8: mantissa = 11'd993;
+      8'd9: mantissa = 11'd989;
+      8'd10: mantissa = 11'd986;
+      8'd11: mantissa = 11'd982;
+      8'd12: mantissa = 11'd978;
+      8'd13: mantissa = 11'd975;
+      8'd14: mantissa = 11'd971;
+      8'd15: mantissa = 11'd967;
+      8'd16: mantissa = 11'd964;
+      8'd17: mantissa = 11'd960;
+      8'd18: mantissa = 11'd957;
+      8'd19: mantissa = 11'd953;
+      8'd20: mantissa = 11'd950;
+      8'd21: mantissa = 11'd946;
+      8'd22: mantissa = 11'd943;
+      8'd23: mantissa = 11'd940;
+      8'd24: mantissa = 11'd936;
+      8'd25: mantissa = 11'd933;
+      8'd26: mantissa = 11'd930;
+      8'd27: mantissa = 11'd926;
+      8'd28: mantissa = 11'd923;
+      8'd29: mantissa = 11'd920;
+      8'd30: mantissa = 11'd917;
+      8'd31: mantissa = 11'd913;
+      8'd32: mantissa = 11'd910;
+      8'd33: mantissa = 11'd907;
+      8'd34: mantissa = 11'd904;
+      8'd35: mantissa = 11'd901;
+      8'd36: mantissa = 11'd898;
+      8'd37: mantissa = 11'd895;
+      8'd38: mantissa = 11'd892;
+      8'd39: mantissa = 11'd889;
+      8'd40: mantissa = 11'd886;
+      8'd41: mantissa = 11'd883;
+      8'd42: mantissa = 11'd880;
+      8'd43: mantissa = 11'd877;
+      8'd44: mantissa = 11'd874;
+      8'd45: mantissa = 11'd871;
+      8'd46: mantissa = 11'd868;
+      8'd47: mantissa = 11'd865;
+      8'd48: mantissa = 11'd862;
+      8'd49: mantissa = 11'd859;
+      8'd50: mantissa = 11'd857;
+      8'd51: mantissa = 11'd854;
+      8'd52: mantissa = 11'd851;
+      8'd53: mantissa = 11'd848;
+      8'd54: mantissa = 11'd846;
+      8'd55: mantissa = 11'd843;
+      8'd56: mantissa = 11'd840;
+      8'd57: mantissa = 11'd838;
+      8'd58: mantissa = 11'd835;
+      8'd59: mantissa = 11'd832;
+      8'd60: mantissa = 11'd830;
+      8'd61: mantissa = 11'd827;
+      8'd62: mantissa = 11'd824;
+      8'd63: mantissa = 11'd822;
+      8'd64: mantissa = 11'd819;
+      8'd65: mantissa = 11'd817;
+      8'd66: mantissa = 11'd814;
+      8'd67: mantissa = 11'd812;
+      8'd68: mantissa = 11'd809;
+      8'd69: mantissa = 11'd807;
+      8'd70: mantissa = 11'd804;
+      8'd71: mantissa = 11'd802;
+      8'd72: mantissa = 11'd799;
+      8'd73: mantissa = 11'd797;
+      8'd74: mantissa = 11'd794;
+      8'd75: mantissa = 11'd792;
+      8'd76: mantissa = 11'd790;
+      8'd77: mantissa = 11'd787;
+      8'd78: mantissa = 11'd785;
+      8'd79: mantissa = 11'd783;
+      8'd80: mantissa = 11'd780;
+      8'd81: mantissa = 11'd778;
+      8'd82: mantissa = 11'd776;
+      8'd83: mantissa = 11'd773;
+      8'd84: mantissa = 11'd771;
+      8'd85: mantissa = 11'd769;
+      8'd86: mantissa = 11'd767;
+      8'd87: mantissa = 11'd764;
+      8'd88: mantissa = 11'd762;
+      8'd89: mantissa = 11'd760;
+      8'd90: mantissa = 11'd758;
+      8'd91: mantissa = 11'd755;
+      8'd92: mantissa = 11'd753;
+      8'd93: mantissa = 11'd751;
+      8'd94: mantissa = 11'd749;
+      8'd95: mantissa = 11'd747;
+      8'd96: mantissa = 11'd745;
+      8'd97: mantissa = 11'd743;
+      8'd98: mantissa = 11'd741;
+      8'd99: mantissa = 11'd738;
+      8'd100: mantissa = 11'd736;
+      8'd101: mantissa = 11'd734;
+      8'd102: mantissa = 11'd732;
+      8'd103: mantissa = 11'd730;
+      8'd104: mantissa = 11'd728;
+      8'd105: mantissa = 11'd726;
+      8'd106: mantissa = 11'd724;
+      8'd107: mantissa = 11'd722;
+      8'd108: mantissa = 11'd720;
+      8'd109: mantissa = 11'd718;
+      8'd110: mantissa = 11'd716;
+      8'd111: mantissa = 11'd714;
+      8'd112: mantissa = 11'd712;
+      8'd113: mantissa = 11'd710;
+      8'd114: mantissa = 11'd708;
+      8'd115: mantissa = 11'd707;
+      8'd116: mantissa = 11'd705;
+      8'd117: mantissa = 11'd703;
+      8'd118: mantissa = 11'd701;
+      8'd119: mantissa = 11'd699;
+      8'd120: mantissa = 11'd697;
+      8'd121: mantissa = 11'd695;
+      8'd122: mantissa = 11'd694;
+      8'd123: mantissa = 11'd692;
+      8'd124: mantissa = 11'd690;
+      8'd125: mantissa = 11'd688;
+      8'd126: mantissa = 11'd686;
+      8'd127: mantissa = 11'd684;
+      8'd128: mantissa = 11'd683;
+      8'd129: mantissa = 11'd681;
+      8'd130: mantissa = 11'd679;
+      8'd131: mantissa = 11'd677;
+      8'd132: mantissa = 11'd676;
+      8'd133: mantissa = 11'd674;
+      8'd134: mantissa = 11'd672;
+      8'd135: mantissa = 11'd670;
+      8'd136: mantissa = 11'd669;
+      8'd137: mantissa = 11'd667;
+      8'd138: mantissa = 11'd665;
+      8'd139: mantissa = 11'd664;
+      8'd140: mantissa = 11'd662;
+      8'd141: mantissa = 11'd660;
+      8'd142: mantissa = 11'd659;
+      8'd143: mantissa = 11'd657;
+      8'd144: mantissa = 11'd655;
+      8'd145: mantissa = 11'd654;
+      8'd146: mantissa = 11'd652;
+      8'd147: mantissa = 11'd650;
+      8'd148: mantissa = 11'd649;
+      8'd149: mantissa = 11'd647;
+      8'd150: mantissa = 11'd646;
+      8'd151: mantissa = 11'd644;
+      8'd152: mantissa = 11'd643;
+      8'd153: mantissa = 11'd641;
+      8'd154: mantissa = 11'd639;
+      8'd155: mantissa = 11'd638;
+      8'd156: mantissa = 11'd636;
+      8'd157: mantissa = 11'd635;
+      8'd158: mantissa = 11'd633;
+      8'd159: mantissa = 11'd632;
+      8'd160: mantissa = 11'd630;
+      8'd161: mantissa = 11'd629;
+      8'd162: mantissa = 11'd627;
+      8'd163: mantissa = 11'd626;
+      8'd164: mantissa = 11'd624;
+      8'd165: mantissa = 11'd623;
+      8'd166: mantissa = 11'd621;
+      8'd167: mantissa = 11'd620;
+      8'd168: mantissa = 11'd618;
+      8'd169: mantissa = 11'd617;
+      8'd170: mantissa = 11'd615;
+      8'd171: mantissa = 11'd614;
+      8'd172: mantissa = 11'd612;
+      8'd173: mantissa = 11'd611;
+      8'd174: mantissa = 11'd610;
+      8'd175: mantissa = 11'd608;
+      8'd176: mantissa = 11'd607;
+      8'd177: mantissa = 11'd605;
+      8'd178: mantissa = 11'd604;
+      8'd179: mantissa = 11'd603;
+      8'd180: mantissa = 11'd601;
+      8'd181: mantissa = 11'd600;
+      8'd182: mantissa = 11'd599;
+      8'd183: mantissa = 11'd597;
+      8'd184: mantissa = 11'd596;
+      8'd185: mantissa = 11'd594;
+      8'd186: mantissa = 11'd593;
+      8'd187: mantissa = 11'd592;
+      8'd188: mantissa = 11'd590;
+      8'd189: mantissa = 11'd589;
+      8'd190: mantissa = 11'd588;
+      8'd191: mantissa = 11'd586;
+      8'd192: mantissa = 11'd585;
+      8'd193: mantissa = 11'd584;
+      8'd194: mantissa = 11'd583;
+      8'd195: mantissa = 11'd581;
+      8'd196: mantissa = 11'd580;
+      8'd197: mantissa = 11'd579;
+      8'd198: mantissa = 11'd577;
+      8'd199: mantissa = 11'd576;
+      8'd200: mantissa = 11'd575;
+      8'd201: mantissa = 11'd574;
+      8'd202: mantissa = 11'd572;
+      8'd203: mantissa = 11'd571;
+      8'd204: mantissa = 11'd570;
+      8'd205: mantissa = 11'd569;
+      8'd206: mantissa = 11'd567;
+      8'd207: mantissa = 11'd566;
+      8'd208: mantissa = 11'd565;
+      8'd209: mantissa = 11'd564;
+      8'd210: mantissa = 11'd563;
+      8'd211: mantissa = 11'd561;
+      8'd212: mantissa = 11'd560;
+      8'd213: mantissa = 11'd559;
+      8'd214: mantissa = 11'd558;
+      8'd215: mantissa = 11'd557;
+      8'd216: mantissa = 11'd555;
+      8'd217: mantissa = 11'd554;
+      8'd218: mantissa = 11'd553;
+      8'd219: mantissa = 11'd552;
+      8'd220: mantissa = 11'd551;
+      8'd221: mantissa = 11'd550;
+      8'd222: mantissa = 11'd548;
+      8'd223: mantissa = 11'd547;
+      8'd224: mantissa = 11'd546;
+      8'd225: mantissa = 11'd545;
+      8'd226: mantissa = 11'd544;
+      8'd227: mantissa = 11'd543;
+      8'd228: mantissa = 11'd542;
+      8'd229: mantissa = 11'd541;
+      8'd230: mantissa = 11'd539;
+      8'd231: mantissa = 11'd538;
+      8'd232: mantissa = 11'd537;
+      8'd233: mantissa = 11'd536;
+      8'd234: mantissa = 11'd535;
+      8'd235: mantissa = 11'd534;
+      8'd236: mantissa = 11'd533;
+      8'd237: mantissa = 11'd532;
+      8'd238: mantissa = 11'd531;
+      8'd239: mantissa = 11'd530;
+      8'd240: mantissa = 11'd529;
+      8'd241: mantissa = 11'd527;
+      8'd242: mantissa = 11'd526;
+      8'd243: mantissa = 11'd525;
+      8'd244: mantissa = 11'd524;
+      8'd245: mantissa = 11'd523;
+      8'd246: mantissa = 11'd522;
+      8'd247: mantissa = 11'd521;
+      8'd248: mantissa = 11'd520;
+      8'd249: mantissa = 11'd519;
+      8'd250: mantissa = 11'd518;
+      8'd251: mantissa = 11'd517;
+      8'd252: mantissa = 11'd516;
+      8'd253: mantissa = 11'd515;
+      8'd254: mantissa = 11'd514;
+      8'd255: mantissa = 11'd513;
+      default: mantissa = 11'd1024;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    mantissa2_q <= mantissa;
+    exponent2_q <= exponent1_q;
+  end
+
+  // ADJUGATE PRODUCTS
+  // The rounding half of the final shift is added here, and -s01*m is formed as ~s01*m + m.
+  logic signed [31:0] round_half;
+  logic signed [11:0] multiplier;
+  logic signed [31:0] product00_q;
+  logic signed [31:0] product01_q;
+  logic signed [31:0] product11_q;
+  logic [5:0]         exponent3_q;
+
+  assign multiplier = $signed({1'b0, mantissa2_q});
+  assign round_half = (exponent2_q > 6'd10) ? 32'sd1 <<< (exponent2_q - 6'd11) : 32'sd0;
+
+  always_ff @(posedge clk) begin
+    product00_q <= 32'(s11) * 32'(multiplier) + round_half;
+    product01_q <= 32'(~s01) * 32'(multiplier) + 32'(multiplier) + round_half;
+    product11_q <= 32'(s00) * 32'(multiplier) + round_half;
+    exponent3_q <= exponent2_q;
+  end
+
+  // INVERSE SHIFT
+  // Appending ten zero bits turns the shift by exponent-10 into a right shift by exponent.
+  assign si00 = saturate20(48'($signed({product00_q, 10'd0}) >>> exponent3_q));
+  assign si01 = saturate20(48'($signed({product01_q, 10'd0}) >>> exponent3_q));
+  assign si11 = saturate20(48'($signed({product11_q, 10'd0}) >>> exponent3_q));
+
+  // POSITION UPDATE: NARROW PRODUCTS
+  // x0 = xp0 + ry_hat - round((si00*ry_hat + si01*rz_hat) / 2^(18-ry)), with ry_hat = q_y << step_y.
+  logic signed [27:0] ay1_q;
+  logic signed [27:0] by1_q;
+  logic signed [27:0] az1_q;
+  logic signed [27:0] bz1_q;
+  logic signed [20:0] wy1_q;
+  logic signed [20:0] wz1_q;
+  logic [3:0]         step_y1_q;
+  logic [3:0]         step_z1_q;
+
+  always_ff @(posedge clk) begin
+    ay1_q     <= 28'(side_si00) * 28'(side_q_y);
+    by1_q     <= 28'(side_si01) * 28'(side_q_z);
+    az1_q     <= 28'(side_si01) * 28'(side_q_y);
+    bz1_q     <= 28'(side_si11) * 28'(side_q_z);
+    wy1_q     <= 21'(side_xp0) + (21'(side_q_y) <<< side_step_y);
+    wz1_q     <= 21'(side_xp1) + (21'(side_q_z) <<< side_step_z);
+    step_y1_q <= side_step_y;
+    step_z1_q <= side_step_z;
+  end
+
+  // POSITION UPDATE: ALIGN AND COMPRESS
+  // W - round(M / 2^s) equals floor((W*2^s + ~M + 2^(s-1)) / 2^s), and ~M = ~A + ~B + 1,
+  // so the constant 2^(s-1) + 1 fills the empty low bits of W*2^s.
+  logic [4:0]         shift_y;
+  logic [4:0]         shift_z;
+  logic signed [42:0] w_y;
+  logic signed [42:0] w_z;
+  logic signed [42:0] a_y;
+  logic signed [42:0] a_z;
+  logic signed [42:0] b_y;
+  logic signed [42:0] b_z;
+  logic signed [42:0] sum_y2_q;
+  logic signed [42:0] sum_z2_q;
+  logic signed [42:0] carry_y2_q;
+  logic signed [42:0] carry_z2_q;
+
+  assign shift_y = 5'd18 - 5'(cfg_ry);
+  assign shift_z = 5'd18 - 5'(cfg_rz);
+  assign w_y     = (43'(wy1_q) <<< shift_y) | ((43'sd1 <<< (shift_y - 5'd1)) + 43'sd1);
+  assign w_z     = (43'(wz1_q) <<< shift_z) | ((43'sd1 <<< (shift_z - 5'd1)) + 43'sd1);
+  assign a_y     = ~(43'(ay1_q) <<< step_y1_q);
+  assign b_y     = ~(43'(by1_q) <<< step_z1_q);
+  assign a_z     = ~(43'(az1_q) <<< step_y1_q);
+  assign b_z     = ~(43'(bz1_q) <<< step_z1_q);
+
+  always_ff @(posedge clk) begin
+    sum_y2_q   <= w_y ^ a_y ^ b_y;
+    carry_y2_q <= ((w_y & a_y) | (w_y & b_y) | (a_y & b_y)) <<< 1;
+    sum_z2_q   <= w_z ^ a_z ^ b_z;
+    carry_z2_q <= ((w_z & a_z) | (w_z & b_z) | (a_z & b_z)) <<< 1;
+  end
+
+  // POSITION UPDATE: SUM AND SHIFT
+  logic signed [42:0] total_y3_q;
+  logic signed [42:0] total_z3_q;
+
+  always_ff @(posedge clk) begin
+    total_y3_q <= sum_y2_q + carry_y2_q;
+    total_z3_q <= sum_z2_q + carry_z2_q;
+  end
+
+  assign new_x0 = saturate20(48'(total_y3_q >>> shift_y));
+  assign new_x1 = saturate20(48'(total_z3_q >>> shift_z));
+
+  // COVARIANCE BLOCK OF Y AND Z
+  // R - round(si / 2^s) is floor((R*2^s + ~si + 2^(s-1)) / 2^s) for s > 0, and
+  // (R/2^-s + ~si + 1) * 2^-s otherwise; R*2^s is 2^(18-ry) in both cases.
+  logic signed [5:0]  shift_p00;
+  logic signed [5:0]  shift_p01;
+  logic signed [5:0]  shift_p11;
+  logic signed [21:0] bias_p00;
+  logic signed [21:0] bias_p01;
+  logic signed [21:0] bias_p11;
+
+  assign shift_p00 = 6'sd16 - 6'(2 * cfg_ry);
+  assign shift_p11 = 6'sd16 - 6'(2 * cfg_rz);
+  assign shift_p01 = 6'sd16 - 6'(cfg_ry) - 6'(cfg_rz);
+  assign bias_p00  = (22'sd1 <<< (5'd18 - 5'(cfg_ry))) + round_bias(shift_p00, 1'b1);
+  assign bias_p11  = (22'sd1 <<< (5'd18 - 5'(cfg_rz))) + round_bias(shift_p11, 1'b1);
+  assign bias_p01  = round_bias(shift_p01, 1'b1);
+
+  trc_scale #(.INVERT(1'b1)) u_scale_p00 (
+    .clk    (clk),
+    .value  (scale_si00),
+    .bias   (bias_p00),
+    .shift  (shift_p00),
+    .result (new_p00)
+  );
+
+  trc_scale #(.INVERT(1'b1)) u_scale_p01 (
+    .clk    (clk),
+    .value  (scale_si01),
+    .bias   (bias_p01),
+    .shift  (shift_p01),
+    .result (new_p01)
+  );
+
+  trc_scale #(.INVERT(1'b1)) u_scale_p11 (
+    .clk    (clk),
+    .value  (scale_si11),
+    .bias   (bias_p11),
+    .shift  (shift_p11),
+    .result (new_p11)
+  );
+
+  // CROSS TERMS
+  for (genvar g = 0; g < 6; g++) begin : g_cross
+    localparam int PARAMETER = 2 + g / 2;
+    logic [3:0]         variance_exp;
+    logic signed [5:0]  shift;
+    logic signed [21:0] bias;
+
+    assign variance_exp = (g % 2 == 0) ? cfg_ry : cfg_rz;
+    assign shift        = 6'(CROSS_SHIFT_BASE[PARAMETER-2]) - 6'(variance_exp);
+    assign bias         = round_bias(shift, 1'b0);
+
+    trc_scale #(.INVERT(1'b0)) u_scale (
+      .clk    (clk),
+      .value  (scale_gain[g]),
+      .bias   (bias),
+      .shift  (shift),
+      .result (new_cross[g])
+    );
+  end
+
+  // Rounding half for a right shift; a negated value needs one more when shifted left.
+  function automatic logic signed [21:0] round_bias(input logic signed [5:0] shift, input logic negate);
+    if (shift > 6'sd0) begin
+      return 22'sd1 <<< (shift - 6'sd1);
+    end
+    return negate ? 22'sd1 : 22'sd0;
+  endfunction
+
+endmodule

@@ -1,0 +1,38 @@
+// Bias add, then a shift in either direction saturated to 20 bits.
+module trc_scale #(
+  parameter bit INVERT = 1'b0
+) (
+  input  logic               clk,
+  input  logic signed [19:0] value,
+  input  logic signed [21:0] bias,
+  input  logic signed [5:0]  shift,   // right shift, left when negative
+  output logic signed [19:0] result   // combinational, one cycle after value
+);
+
+  import trc_arith_pkg::*;
+
+  // BIAS ADD
+  logic signed [22:0] biased_q;
+  logic signed [5:0]  shift_q;
+
+  always_ff @(posedge clk) begin
+    if (INVERT) begin
+      biased_q <= ~23'(value) + 23'(bias);
+    end else begin
+      biased_q <= 23'(value) + 23'(bias);
+    end
+    shift_q <= shift;
+  end
+
+  // SHIFT AND SATURATE
+  // Shifting left by 15 first turns both directions into one right shift.
+  logic signed [37:0] widened;
+  logic signed [37:0] shifted;
+  logic [5:0]         distance;
+
+  assign widened  = {biased_q, 15'd0};
+  assign distance = 6'(shift_q + 6'sd15);
+  assign shifted  = widened >>> distance;
+  assign result   = saturate20(48'(shifted));
+
+endmodule

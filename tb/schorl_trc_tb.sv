@@ -1,0 +1,1523 @@
+`timescale 1ns/1ps
+
+module schorl_trc_tb;
+
+  localparam int II = 7;                  // issue grid at 8 lanes
+  localparam int TRACK_SPACING = 37;      // loop plus one
+  localparam real RESET_NS = 40.0;        // shortest reset of either domain
+  localparam real PCLK_NS = 10.0;
+  localparam int APB_TIMEOUT = 64;        // pclk cycles
+  localparam int DRAIN_POLLS = 200;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] FRAME = 12'h00C;
+  localparam logic [11:0] FILTER = 12'h010;
+  localparam logic [11:0] INIT_P22 = 12'h014;
+  localparam logic [11:0] INIT_P33 = 12'h018;
+  localparam logic [11:0] INIT_P44 = 12'h01C;
+  localparam logic [11:0] TS_ADDR = 12'h020;
+  localparam logic [11:0] TS_WDATA_LO = 12'h024;
+  localparam logic [11:0] TS_WDATA_HI = 12'h028;
+  localparam logic [11:0] TS_CMD = 12'h02C;
+  localparam logic [11:0] TS_RDATA_LO = 12'h030;
+  localparam logic [11:0] TS_RDATA_HI = 12'h034;
+  localparam logic [11:0] CLUSTERS = 12'h038;
+  localparam logic [11:0] FRAMES = 12'h03C;
+  localparam logic [11:0] TABLE_Y = 12'h800;
+  localparam logic [11:0] TABLE_Z = 12'hC00;
+  localparam logic [31:0] ID_VALUE = 32'h7C35_0001;
+
+  localparam int ST_DRAINED = 0;
+  localparam int ST_SWAP = 1;
+  localparam int ST_ACTIVE = 2;
+  localparam int ST_OPEN = 3;
+  localparam int ST_IDLE = 4;
+  localparam int ST_HOLD = 5;
+
+  // bench control bits of a cluster entry, written by scripts/make_cases.py
+  localparam int C_FLUSH = 58;
+  localparam int C_SWAP_OPEN = 59;
+  localparam int C_SWAP_CLOSED = 60;
+  localparam int C_IDLE = 61;
+  localparam int C_PAIR = 62;
+  localparam int C_POKE = 63;
+
+  localparam logic [31:0] NO_TABLE = 32'hFFFF_FFFF;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         cl_valid = 1'b0;
+  wire          cl_ready;
+  logic [127:0] cl_data = '0;
+  wire          out_valid;
+  logic         out_ready = 1'b0;
+  wire  [255:0] out_data;
+  logic [287:0] pt_in = '0;
+  wire  [287:0] pt_out;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [11:0]  paddr = '0;
+  logic [31:0]  pwdata = '0;
+  wire  [31:0]  prdata;
+  wire          pready;
+  wire          pslverr;
+  logic         scan_en = 1'b0;
+  logic [16:0]  scan_in = '0;
+  wire  [16:0]  scan_out;
+
+  schorl_trc dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .cl_valid (cl_valid),
+    .cl_ready (cl_ready),
+    .cl_data  (cl_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data (out_data),
+    .pt_in    (pt_in),
+    .pt_out   (pt_out),
+    .pclk     (pclk),
+    .presetn  (presetn),
+    .psel     (psel),
+    .penable  (penable),
+    .pwrite   (pwrite),
+    .paddr    (paddr),
+    .pwdata   (pwdata),
+    .prdata   (prdata),
+    .pready   (pready),
+    .pslverr  (pslverr),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test = "workload";
+  real   period_ns = 1.111;
+  longint period_ps = 1111;
+  longint clk_low_ps = 556;
+  longint clk_high_ps = 555;
+  localparam longint PCLK_OFFSET_PS = 2300;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps = period_ps - clk_high_ps;
+  end
+
+  // CLOCKS
+  initial begin
+    #0.001;
+    forever begin
+      #(real'(clk_low_ps) / 1000.0) clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(real'(PCLK_OFFSET_PS) / 1000.0);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_NS / 2.0) pclk = 1'b0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  // FAILURE
+  longint cycle = 0;
+  longint pcycle = 0;
+
+  function automatic void fail(string why);
+    $display("BENCH FAIL %s: %s (clk cycle %0d, %0t)", test, why, cycle, $realtime);
+    $finish;
+  endfunction
+
+  // EXPECTED DATA
+  logic [63:0]  clusters [0:2047];
+  logic [63:0]  records [0:2047];
+  logic [255:0] words [0:1023];
+  logic [511:0] store [0:511];
+  logic [511:0] pokes [0:15];
+  logic [31:0]  setup [0:15];
+  logic [63:0]  prefix_clusters [0:2047];
+  logic [255:0] prefix_words [0:1023];
+  logic [63:0]  prefix_records [0:2047];
+  logic [31:0]  table_file [0:1][0:1][0:256];
+  logic [31:0]  table_read [0:256];
+
+  task automatic load_case(string name);
+    $readmemh({"tests/cases/", name, "_clusters.hex"}, clusters);
+    $readmemh({"tests/cases/", name, "_records.hex"}, records);
+    $readmemh({"tests/cases/", name, "_words.hex"}, words);
+    $readmemh({"tests/cases/", name, "_store.hex"}, store);
+    $readmemh({"tests/cases/", name, "_pokes.hex"}, pokes);
+    $readmemh({"tests/cases/", name, "_config.hex"}, setup);
+    if ($isunknown(clusters[0]) || $isunknown(words[0]) || $isunknown(setup[8]))
+      fail({"missing or unreadable case files for ", name});
+    if (setup[8] != words[0][31:0])
+      fail({"word count of case ", name, " disagrees with its words file"});
+  endtask
+
+  task automatic load_prefix(string name);
+    $readmemh({"tests/cases/", name, "_clusters.hex"}, prefix_clusters);
+    $readmemh({"tests/cases/", name, "_words.hex"}, prefix_words);
+    $readmemh({"tests/cases/", name, "_records.hex"}, prefix_records);
+    if ($isunknown(prefix_clusters[0]) || $isunknown(prefix_words[0]))
+      fail({"missing or unreadable case files for ", name});
+  endtask
+
+  task automatic load_tables();
+    string names [0:3];
+    names = '{"peaked_y", "peaked_z", "sparse_y", "sparse_z"};
+    for (int index = 0; index < 4; index++) begin
+      table_read[0] = '0;
+      $readmemh({"tests/cases/table_", names[index], ".hex"}, table_read);
+      if (table_read[0] != 256)
+        fail("missing or unreadable table files");
+      for (int entry = 0; entry <= 256; entry++)
+        table_file[index / 2][index % 2][entry] = table_read[entry];
+    end
+  endtask
+
+  // BENCH STATE
+  bit     armed = 1'b0;
+  bit     accepts_barred = 1'b1;
+  int     compare_mode = 0;               // 0 collect, 1 against words, 2 against prefix_words
+  int     epoch = 0;
+  int     epoch_accepts = 0;
+  longint accept_count = 0;
+  longint grid_ref = -1;
+  longint last_accept [0:511];
+  int     last_epoch [0:511];
+  longint offer_id = 0;
+  longint seen_offer_id = 0;
+  longint offer_edge = 0;
+  bit     ready_prev = 1'b0;
+  bit     latency_check = 1'b0;
+  int     latency_max = 0;
+  int     loop_max = -1;
+  bit     hold_known = 1'b0;
+  real    accept_time [0:4095];
+
+  logic [255:0] got_words [$];
+  logic [255:0] out_prev = '0;
+  bit     out_stalled = 1'b0;
+
+  bit     core_in_reset = 1'b0;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = -100;
+  int     core_resets = 0;
+
+  logic [287:0] pt_history [0:1];
+  int     pt_samples = 0;
+  bit     pt_marker_armed = 1'b0;
+  logic [287:0] pt_marker = '0;
+  longint pt_marker_edge = 0;
+  int     pt_delay = -1;
+
+  initial begin
+    for (int t = 0; t < 512; t++) begin
+      last_accept[t] = 0;
+      last_epoch[t] = -1;
+    end
+    pt_history[0] = '0;
+    pt_history[1] = '0;
+  end
+
+  function automatic void new_epoch();
+    epoch++;
+    epoch_accepts = 0;
+    grid_ref = -1;
+  endfunction
+
+  // CLK MONITOR
+  // Everything is sampled at the rising edge and driven at the falling edge, so the
+  // monitor sees the values that the block registers.
+  function automatic void watch_core_reset();
+    if (!rst_n && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_fall_edge = cycle;
+      core_resets++;
+    end else if (rst_n && core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_rise_edge = cycle;
+    end
+    if (core_in_reset && cycle == core_fall_edge + 2) begin
+      accepts_barred = 1'b1;
+      hold_known = 1'b1;
+      new_epoch();
+    end
+  endfunction
+
+  function automatic bit core_quiet_window();
+    return (core_in_reset && cycle >= core_fall_edge + 3) || (!core_in_reset && cycle <= core_rise_edge + 1);
+  endfunction
+
+  function automatic void watch_cluster_port();
+    logic [8:0] track;
+    longint earliest;
+    longint bound;
+    if (cl_valid && offer_id != seen_offer_id) begin
+      seen_offer_id = offer_id;
+      offer_edge = cycle;
+    end
+    if (cl_ready) begin
+      if (ready_prev)
+        fail("cl_ready high in two successive cycles");
+      if (grid_ref >= 0 && (cycle - grid_ref) % II != 0)
+        fail($sformatf("cl_ready high for edge %0d, off the issue grid that started at edge %0d", cycle, grid_ref));
+    end
+    ready_prev = cl_ready;
+    if (!(cl_valid && cl_ready))
+      return;
+
+    track = cl_data[8:0];
+    if (accepts_barred)
+      fail($sformatf("cluster of track %0d accepted while reset or hold should keep cl_ready low", track));
+    if (offer_edge >= cycle)
+      fail("cluster accepted at the first edge of its offer, before the block could register it");
+    if (last_epoch[track] == epoch && cycle - last_accept[track] < TRACK_SPACING)
+      fail($sformatf("track %0d accepted %0d cycles after its previous cluster", track, cycle - last_accept[track]));
+    if (grid_ref >= 0 && (cycle - grid_ref) % II != 0)
+      fail("accept off the issue grid");
+
+    // back-to-back clusters of one track give the loop
+    if (last_epoch[track] == epoch && offer_edge <= last_accept[track] + 2) begin
+      if (int'(cycle - last_accept[track] - 1) > loop_max)
+        loop_max = int'(cycle - last_accept[track] - 1);
+    end
+
+    // the accept must come at the first grid edge that the rules allow
+    if (latency_check && grid_ref >= 0 && !hold_known) begin
+      earliest = offer_edge + 2;
+      if (last_epoch[track] == epoch && last_accept[track] + TRACK_SPACING > earliest)
+        earliest = last_accept[track] + TRACK_SPACING;
+      bound = grid_ref + ((earliest - grid_ref + II - 1) / II) * II;
+      if (cycle > bound)
+        fail($sformatf("track %0d offered at edge %0d accepted at %0d, later than grid edge %0d", track, offer_edge, cycle, bound));
+      if (int'(cycle - offer_edge) > latency_max)
+        latency_max = int'(cycle - offer_edge);
+    end
+
+    if (grid_ref < 0)
+      grid_ref = cycle;
+    last_accept[track] = cycle;
+    last_epoch[track] = epoch;
+    if (epoch_accepts < 4096)
+      accept_time[epoch_accepts] = $realtime;
+    epoch_accepts++;
+    accept_count++;
+  endfunction
+
+  function automatic void watch_output_port();
+    int index;
+    if (armed && out_stalled && !core_in_reset && cycle > core_rise_edge + 2) begin
+      if (!out_valid)
+        fail("out_valid withdrawn before the word was taken");
+      if (out_data != out_prev)
+        fail("out_data changed while out_ready was low");
+    end
+    out_stalled = out_valid && !out_ready;
+    out_prev = out_data;
+    if (!(out_valid && out_ready) || !armed)
+      return;
+
+    if (core_quiet_window())
+      fail("output word moved while the core is in reset");
+    index = got_words.size();
+    got_words.push_back(out_data);
+    if (compare_mode == 1) begin
+      if (index >= int'(words[0]))
+        fail($sformatf("output word %0d beyond the %0d expected", index, words[0]));
+      if (out_data !== words[index + 1])
+        fail($sformatf("output word %0d is %064x, expected %064x", index, out_data, words[index + 1]));
+    end else if (compare_mode == 2) begin
+      if (index >= int'(prefix_words[0]))
+        fail($sformatf("output word %0d beyond the %0d expected before the reset", index, prefix_words[0]));
+      if (out_data !== prefix_words[index + 1])
+        fail($sformatf("output word %0d before the reset is %064x, expected %064x", index, out_data, prefix_words[index + 1]));
+    end
+  endfunction
+
+  function automatic void watch_passthrough();
+    if (pt_samples >= 2 && pt_out !== pt_history[1])
+      fail($sformatf("pt_out differs from pt_in two edges earlier (%072x, expected %072x)", pt_out, pt_history[1]));
+    if (pt_marker_armed && pt_out === pt_marker) begin
+      pt_delay = int'(cycle - pt_marker_edge);
+      pt_marker_armed = 1'b0;
+    end
+    if (pt_in === pt_marker && !pt_marker_armed && pt_delay < 0 && pt_marker != '0) begin
+      pt_marker_armed = 1'b1;
+      pt_marker_edge = cycle;
+    end
+    pt_history[1] = pt_history[0];
+    pt_history[0] = pt_in;
+    if (pt_samples < 2)
+      pt_samples++;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    watch_core_reset();
+    if (armed)
+      watch_cluster_port();
+    watch_output_port();
+    watch_passthrough();
+  end
+
+  // PCLK MONITOR
+  longint apb_done_count = 0;
+  logic [31:0] apb_rdata = '0;
+  bit     apb_err = 1'b0;
+  bit     apb_in_reset = 1'b0;
+  longint apb_fall_edge = 0;
+  longint apb_rise_edge = -100;
+  logic   core_seen_1 = 1'b0;
+  logic   core_seen_2 = 1'b0;
+  longint core_seen_low_edge = -100;
+  longint apb_setup_edge = 0;
+  bit     apb_in_transfer = 1'b0;
+
+  always @(posedge pclk) begin
+    pcycle = pcycle + 1;
+    if (!presetn && !apb_in_reset) begin
+      apb_in_reset = 1'b1;
+      apb_fall_edge = pcycle;
+    end else if (presetn && apb_in_reset) begin
+      apb_in_reset = 1'b0;
+      apb_rise_edge = pcycle;
+    end
+
+    // the core reset as the APB side sees it, through two pclk flops
+    if (!core_seen_2)
+      core_seen_low_edge = pcycle;
+    core_seen_2 = core_seen_1;
+    core_seen_1 = rst_n;
+
+    if (psel && !penable) begin
+      apb_setup_edge = pcycle;
+      apb_in_transfer = 1'b1;
+    end
+    if (psel && penable && pready && armed) begin
+      if ((apb_in_reset && pcycle >= apb_fall_edge + 2) || (!apb_in_reset && pcycle <= apb_rise_edge + 1))
+        fail("APB transfer completed while the APB logic is in reset");
+      if (pslverr && !pwrite && prdata != '0)
+        fail($sformatf("prdata 0x%08x with pslverr", prdata));
+      // a core reset met during the access must end it with an error
+      if (core_seen_low_edge >= apb_setup_edge && core_seen_low_edge <= pcycle - 3 && !pslverr)
+        fail($sformatf("APB access to 0x%03x met a core reset but ended without pslverr", paddr));
+      apb_rdata = prdata;
+      apb_err = pslverr;
+      apb_done_count++;
+      apb_in_transfer = 1'b0;
+    end
+  end
+
+  // APB MASTER
+  bit apb_abort = 1'b0;
+
+  task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit err, output bit aborted);
+    longint done_before;
+    int waited;
+    aborted = 1'b0;
+    @(negedge pclk);
+    done_before = apb_done_count;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = wdata;
+    @(negedge pclk);
+    penable = 1'b1;
+    waited = 0;
+    while (apb_done_count == done_before) begin
+      @(negedge pclk);
+      if (apb_abort) begin
+        aborted = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > APB_TIMEOUT)
+        fail($sformatf("APB %s of 0x%03x did not end in %0d pclk cycles", write ? "write" : "read", addr, APB_TIMEOUT));
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    rdata = apb_rdata;
+    err = apb_err;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit err;
+    bit aborted;
+    apb_xfer(1'b1, addr, data, rdata, err, aborted);
+    if (err != expect_error)
+      fail($sformatf("APB write of 0x%08x to 0x%03x ended %s", data, addr, err ? "with pslverr" : "without the expected pslverr"));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit err;
+    bit aborted;
+    apb_xfer(1'b0, addr, 32'h0, data, err, aborted);
+    if (err != expect_error)
+      fail($sformatf("APB read of 0x%03x ended %s", addr, err ? "with pslverr" : "without the expected pslverr"));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x", what, addr, data, value));
+  endtask
+
+  // STATUS POLLING
+  task automatic wait_status(input int bit_index, input bit value, input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < DRAIN_POLLS; poll++) begin
+      apb_read(STATUS, status);
+      if (status[bit_index] == value)
+        return;
+    end
+    fail({"timed out waiting for ", what});
+  endtask
+
+  task automatic hold_and_drain();
+    apb_write(CTRL, 32'h1);
+    repeat (2) @(negedge clk);
+    accepts_barred = 1'b1;
+    hold_known = 1'b1;
+    wait_status(ST_DRAINED, 1'b1, "drained");
+    wait_status(ST_IDLE, 1'b1, "encoder idle");
+  endtask
+
+  task automatic flush_frame();
+    logic [31:0] ctrl;
+    apb_write(CTRL, 32'h5);
+    apb_read(CTRL, ctrl);
+    if (ctrl[2] !== 1'b0)
+      fail("CTRL flush bit does not read 0");
+    wait_status(ST_OPEN, 1'b0, "the frame to close after a flush");
+    wait_status(ST_IDLE, 1'b1, "encoder idle after a flush");
+  endtask
+
+  task automatic release_hold();
+    accepts_barred = 1'b0;
+    hold_known = 1'b0;
+    apb_write(CTRL, 32'h0);
+  endtask
+
+  // TABLES
+  // tab mirrors the table SRAMs as the bench wrote them; slot maps decode the stream
+  logic [31:0] tab [0:1][0:1][0:255];
+  logic [7:0]  slot_symbol [0:1][0:1][0:4095];
+  bit          tab_valid [0:1];
+  int          active_set = 0;
+
+  initial begin
+    tab_valid[0] = 1'b0;
+    tab_valid[1] = 1'b0;
+  end
+
+  task automatic write_table(input int table_id);
+    int shadow;
+    shadow = 1 - active_set;
+    for (int entry = 0; entry < 256; entry++) begin
+      apb_write(TABLE_Y + 12'(4 * entry), table_file[table_id][0][entry + 1]);
+      apb_write(TABLE_Z + 12'(4 * entry), table_file[table_id][1][entry + 1]);
+    end
+    for (int c = 0; c < 2; c++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        tab[shadow][c][entry] = table_file[table_id][c][entry + 1];
+        for (int slot = int'(tab[shadow][c][entry][27:16]); slot < int'(tab[shadow][c][entry][27:16]) + int'(tab[shadow][c][entry][12:0]); slot++)
+          slot_symbol[shadow][c][slot] = 8'(entry);
+      end
+    end
+    tab_valid[shadow] = 1'b1;
+  endtask
+
+  task automatic swap_now();
+    logic [31:0] status;
+    apb_write(CTRL, 32'h3);
+    apb_read(STATUS, status);
+    if (status[ST_SWAP] !== 1'b0)
+      fail("a swap while held and drained with no open frame is still pending at the next access");
+    active_set = 1 - active_set;
+    if (status[ST_ACTIVE] !== active_set[0])
+      fail($sformatf("active table set %0d after a swap, expected %0d", status[ST_ACTIVE], active_set));
+  endtask
+
+  // CONFIGURATION AFTER A CORE RESET
+  task automatic check_reset_values();
+    logic [31:0] status;
+    apb_expect(ID, ID_VALUE, "first access after reset");
+    apb_expect(CTRL, 32'h1, "hold set by the core reset");
+    apb_expect(FRAME, 32'h20, "FRAME reset value");
+    apb_expect(FILTER, 32'h44, "FILTER reset value");
+    apb_expect(INIT_P22, 32'h1000, "INIT_P22 reset value");
+    apb_expect(INIT_P33, 32'h1000, "INIT_P33 reset value");
+    apb_expect(INIT_P44, 32'h1000, "INIT_P44 reset value");
+    apb_expect(CLUSTERS, 32'h0, "CLUSTERS after reset");
+    apb_expect(FRAMES, 32'h0, "FRAMES after reset");
+    apb_read(STATUS, status);
+    if (status[ST_SWAP] || status[ST_ACTIVE] || status[ST_OPEN] || !status[ST_IDLE] || status[31:6] != 0)
+      fail($sformatf("STATUS 0x%08x after reset", status));
+    if (!status[ST_HOLD] || !status[ST_DRAINED])
+      fail($sformatf("STATUS 0x%08x after reset does not show hold and drained", status));
+  endtask
+
+  task automatic configure(input bit tables);
+    active_set = 0;
+    check_reset_values();
+    apb_write(FILTER, setup[1]);
+    apb_write(INIT_P22, setup[2]);
+    apb_write(INIT_P33, setup[3]);
+    apb_write(INIT_P44, setup[4]);
+    apb_write(FRAME, setup[5]);
+    if (tables)
+      write_table(int'(setup[6]));
+    swap_now();
+    if (tables && setup[7] != NO_TABLE)
+      write_table(int'(setup[7]));
+  endtask
+
+  // RESETS
+  function automatic bit near_edge(longint now_ps);
+    longint clk_phase;
+    longint pclk_phase;
+    clk_phase = (now_ps - 1 - clk_low_ps) % period_ps;
+    pclk_phase = (now_ps - PCLK_OFFSET_PS) % 10000;
+    return clk_phase < 30 || clk_phase > period_ps - 30 || pclk_phase < 30 || pclk_phase > 9970;
+  endfunction
+
+  // A reset edge on a clock edge would make the bench's view of the reset differ from the block's.
+  task automatic off_edges();
+    while (near_edge(longint'($realtime * 1000.0)))
+      #0.037;
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit apb, input real width_ns, input bit abandon = 1'b1);
+    off_edges();
+    if (core)
+      rst_n = 1'b0;
+    if (apb) begin
+      presetn = 1'b0;
+      if (abandon)
+        apb_abort = 1'b1;
+    end
+    #(width_ns);
+    off_edges();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    if (apb) begin
+      @(negedge pclk);
+      apb_abort = 1'b1;
+      @(negedge pclk);
+      @(negedge pclk);
+      apb_abort = 1'b0;
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100;
+    off_edges();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (4) @(negedge pclk);
+    armed = 1'b1;
+  endtask
+
+  // BACKGROUND DRIVERS
+  int bp_mode = 0;            // 0 ready, 1 random, 2 low
+  int bp_percent = 70;
+
+  always @(negedge clk) begin
+    pt_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    case (bp_mode)
+      0: out_ready <= 1'b1;
+      1: out_ready <= ($urandom % 100) < bp_percent;
+      default: out_ready <= 1'b0;
+    endcase
+  end
+
+  // CLUSTER SOURCE
+  bit stop_offers = 1'b0;
+  bit offer_pending = 1'b0;     // the first cluster of a case is offered before the hold release
+
+  // Offers one cluster and returns at the falling edge after its accept, with cl_valid still high.
+  task automatic offer(input logic [63:0] entry, output bit stopped);
+    longint accepted_earlier;
+    longint waited;
+    stopped = 1'b0;
+    accepted_earlier = accept_count;
+    if (offer_pending) begin
+      if (!cl_valid || cl_data[57:0] !== entry[57:0])
+        fail("bench lost its pending offer");
+      offer_pending = 1'b0;
+    end else begin
+      offer_id++;
+      cl_data = {$urandom, $urandom, 6'($urandom), entry[57:0]};
+      cl_valid = 1'b1;
+    end
+    waited = 0;
+    while (accept_count == accepted_earlier) begin
+      @(negedge clk);
+      if (stop_offers) begin
+        cl_valid = 1'b0;
+        offer_pending = 1'b0;
+        stopped = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited > 200000)
+        fail($sformatf("cluster of track %0d never accepted", entry[8:0]));
+    end
+  endtask
+
+  task automatic idle_input(input int count);
+    cl_valid = 1'b0;
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Gap modes: 0 full rate, 1 random short gaps, 2 a sweep over the grid phases, 3 gaps around the idle limit.
+  task automatic drive(input logic [63:0] list [0:2047], input int first, input int last, input int gap_mode, output bit stopped);
+    logic [63:0] entry;
+    bit pair;
+    pair = 1'b0;
+    stopped = 1'b0;
+    @(negedge clk);
+    for (int i = first; i < last; i++) begin
+      entry = list[i + 1];
+      if (offer_pending)
+        ;
+      else if (entry[C_IDLE])
+        idle_input(150);
+      else if (!pair) begin
+        case (gap_mode)
+          1: if ($urandom % 4 == 0) idle_input(1 + $urandom % 12);
+          2: if (i % (II + 3) != 0) idle_input(i % (II + 3));
+          3: if ($urandom % 5 == 0) idle_input(20 + $urandom % 60);
+          default: ;
+        endcase
+      end
+      pair = entry[C_PAIR];
+      offer(entry, stopped);
+      if (stopped)
+        return;
+      if (entry[C_FLUSH] || entry[C_SWAP_OPEN] || entry[C_SWAP_CLOSED] || entry[C_POKE]) begin
+        cl_valid = 1'b0;
+        after_marker(entry);
+        @(negedge clk);
+      end
+    end
+    cl_valid = 1'b0;
+  endtask
+
+  int poke_index = 0;
+
+  task automatic after_marker(input logic [63:0] entry);
+    logic [31:0] status;
+    hold_and_drain();
+    if (entry[C_SWAP_OPEN]) begin
+      apb_read(STATUS, status);
+      if (!status[ST_OPEN])
+        fail("STATUS shows no open frame before the swap request");
+      apb_write(CTRL, 32'h3);
+      apb_read(STATUS, status);
+      if (!status[ST_SWAP] || status[ST_ACTIVE] !== active_set[0])
+        fail($sformatf("STATUS 0x%08x: a swap with an open frame must wait", status));
+      apb_read(CTRL, status);
+      if (status[1:0] !== 2'b11)
+        fail("CTRL does not read the pending swap");
+      // writes during a pending swap must be refused and leave the shadow table as it is
+      apb_write(TABLE_Y + 12'(4 * 128), 32'h0FFF_0FFF, 1'b1);
+      apb_write(TABLE_Z + 12'(4 * 127), 32'h0000_0001, 1'b1);
+      flush_frame();
+      wait_status(ST_SWAP, 1'b0, "the pending swap after the frame closed");
+      active_set = 1 - active_set;
+      apb_read(STATUS, status);
+      if (status[ST_ACTIVE] !== active_set[0])
+        fail("the active table set did not change with the swap");
+    end else begin
+      flush_frame();
+      if (entry[C_SWAP_CLOSED])
+        swap_now();
+      if (entry[C_POKE])
+        poke_track();
+    end
+    release_hold();
+  endtask
+
+  // TRACK STORE OVER APB
+  task automatic store_read(input logic [8:0] track, input int column, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_write(TS_ADDR, {13'h0, 3'(column), 7'h0, track});
+    apb_write(TS_CMD, 32'h1);
+    apb_read(TS_RDATA_LO, low);
+    apb_read(TS_RDATA_HI, high);
+    data = {high, low};
+  endtask
+
+  task automatic store_write(input logic [8:0] track, input int column, input logic [63:0] data);
+    apb_write(TS_ADDR, {13'h0, 3'(column), 7'h0, track});
+    apb_write(TS_WDATA_LO, data[31:0]);
+    apb_write(TS_WDATA_HI, data[63:32]);
+    apb_write(TS_CMD, 32'h2);
+  endtask
+
+  task automatic poke_track();
+    logic [511:0] entry;
+    logic [63:0] data;
+    entry = pokes[poke_index + 1];
+    poke_index++;
+    for (int column = 0; column < 7; column++)
+      store_write(entry[456:448], column, entry[64 * column +: 64]);
+    for (int column = 0; column < 7; column++) begin
+      store_read(entry[456:448], column, data);
+      if (data !== entry[64 * column +: 64])
+        fail($sformatf("track %0d column %0d reads %016x after writing %016x", entry[456:448], column, data, entry[64 * column +: 64]));
+    end
+  endtask
+
+  task automatic check_store(input int limit);
+    logic [511:0] entry;
+    logic [63:0] data;
+    int count;
+    count = int'(store[0]);
+    if (limit < count)
+      count = limit;
+    for (int index = 0; index < count; index++) begin
+      entry = store[index + 1];
+      for (int column = 0; column < 7; column++) begin
+        store_read(entry[456:448], column, data);
+        if (data !== entry[64 * column +: 64])
+          fail($sformatf("track %0d column %0d reads %016x, the model ends with %016x", entry[456:448], column, data, entry[64 * column +: 64]));
+      end
+    end
+  endtask
+
+  // STREAM DECODER
+  // Reads each frame from its end, as the specification's decoder does, and returns the
+  // records in stream order in the bench's record format.
+  logic [63:0] decoded [$];
+  int          decoded_frames = 0;
+  logic [7:0]  frame_bytes [0:1055];
+
+  task automatic decode_words(input int first_word, input int last_word, input int frame_limit, input bit strict);
+    int index;
+    logic [255:0] header;
+    int records_in;
+    int coded;
+    int byte_count;
+    int data_words;
+    int position;
+    int set;
+    logic [23:0] states [0:3];
+    logic [63:0] frame_records [0:255];
+    logic [23:0] bits;
+    logic [39:0] raw;
+    logic [7:0] sym_y;
+    logic [7:0] sym_z;
+
+    index = first_word;
+    while (index < last_word) begin
+      header = got_words[index];
+      if (header[15:0] != 16'h5A7C)
+        fail($sformatf("word %0d is no frame header: %064x", index, header));
+      if (header[16] != (decoded_frames == 0))
+        fail($sformatf("frame %0d has restart bit %0d", decoded_frames, header[16]));
+      if (header[79:64] != 16'(decoded_frames))
+        fail($sformatf("frame %0d carries sequence number %0d", decoded_frames, header[79:64]));
+      set = int'(header[17]);
+      if (!tab_valid[set])
+        fail($sformatf("frame %0d uses table set %0d, which the bench never loaded", decoded_frames, set));
+      records_in = int'(header[31:24]);
+      coded = int'(header[39:32]);
+      byte_count = int'(header[50:40]);
+      data_words = (byte_count + 31) / 32;
+      if (records_in == 0)
+        fail($sformatf("frame %0d is empty", decoded_frames));
+      if (records_in > frame_limit)
+        fail($sformatf("frame %0d holds %0d records, over the FRAME setting", decoded_frames, records_in));
+      if (byte_count > 1024)
+        fail($sformatf("frame %0d holds %0d bytes", decoded_frames, byte_count));
+      if (header[23:18] != 0 || header[63:51] != 0 || header[255:176] != 0)
+        fail($sformatf("frame %0d header has bits set outside its fields", decoded_frames));
+      if (index + data_words >= last_word) begin
+        if (strict)
+          fail($sformatf("frame %0d is cut short", decoded_frames));
+        return;
+      end
+      for (int w = 0; w < data_words; w++)
+        for (int b = 0; b < 32; b++)
+          frame_bytes[32 * w + b] = got_words[index + 1 + w][8 * b +: 8];
+      for (int b = byte_count; b < 32 * data_words; b++)
+        if (frame_bytes[b] != 8'h00)
+          fail($sformatf("frame %0d padding byte %0d is not zero", decoded_frames, b));
+      for (int c = 0; c < 4; c++)
+        states[c] = header[80 + 24 * c +: 24];
+
+      position = byte_count;
+      for (int r = 0; r < records_in; r++) begin
+        if (position < 3)
+          fail($sformatf("frame %0d runs out of bytes at record %0d", decoded_frames, r));
+        position -= 3;
+        bits = {frame_bytes[position + 2], frame_bytes[position + 1], frame_bytes[position]};
+        case (bits[18:17])
+          2'd0: begin
+            if (coded == 0)
+              fail($sformatf("frame %0d has more coded records than its header says", decoded_frames));
+            coded--;
+            decode_symbol((2 * coded + 1) % 4, set, 1, states, position, sym_z);
+            decode_symbol((2 * coded) % 4, set, 0, states, position, sym_y);
+            frame_records[r] = {29'h0, sym_z, sym_y, bits[18:0]};
+          end
+          2'd2: begin
+            if (position < 2)
+              fail("bypass record runs out of bytes");
+            position -= 2;
+            frame_records[r] = {29'h0, frame_bytes[position + 1], frame_bytes[position], bits[18:0]};
+          end
+          2'd1: begin
+            if (position < 5)
+              fail("raw record runs out of bytes");
+            position -= 5;
+            raw = {frame_bytes[position + 4], frame_bytes[position + 3], frame_bytes[position + 2],
+                   frame_bytes[position + 1], frame_bytes[position]};
+            frame_records[r] = {5'h0, raw, bits[18:0]};
+          end
+          default: fail($sformatf("frame %0d holds a record of the reserved kind", decoded_frames));
+        endcase
+      end
+      if (position != 0 || coded != 0)
+        fail($sformatf("frame %0d does not close: %0d bytes and %0d coded records left", decoded_frames, position, coded));
+      for (int c = 0; c < 4; c++)
+        if (states[c] != 24'h010000)
+          fail($sformatf("frame %0d coder %0d ends in state 0x%06x", decoded_frames, c, states[c]));
+      for (int r = records_in - 1; r >= 0; r--)
+        decoded.push_back(frame_records[r]);
+      decoded_frames++;
+      index += 1 + data_words;
+    end
+  endtask
+
+  task automatic decode_symbol(input int coder, input int set, input int side, ref logic [23:0] states [0:3],
+                               ref int position, output logic [7:0] symbol);
+    logic [11:0] slot;
+    logic [12:0] freq;
+    logic [11:0] cum;
+    logic [31:0] state;
+    slot = states[coder][11:0];
+    symbol = slot_symbol[set][side][slot];
+    freq = tab[set][side][symbol][12:0];
+    cum = tab[set][side][symbol][27:16];
+    if (freq == 0 || slot < cum || 32'(slot) >= 32'(cum) + 32'(freq))
+      fail($sformatf("coder %0d state 0x%06x has no symbol", coder, states[coder]));
+    state = 32'(freq) * 32'(states[coder][23:12]) + 32'(slot) - 32'(cum);
+    while (state < 32'h10000) begin
+      if (position == 0)
+        fail("coder reads past the start of its frame");
+      position--;
+      state = (state << 8) | 32'(frame_bytes[position]);
+    end
+    states[coder] = state[23:0];
+  endtask
+
+  task automatic compare_records(input logic [63:0] list [0:2047], input int first, input int count, input string what);
+    if (decoded.size() != count)
+      fail($sformatf("%s: %0d records decoded, %0d expected", what, decoded.size(), count));
+    for (int r = 0; r < count; r++)
+      if (decoded[r] !== list[first + r + 1])
+        fail($sformatf("%s: record %0d decodes as %015x, the model sends %015x", what, r, decoded[r], list[first + r + 1]));
+  endtask
+
+  // CASE COMPLETION
+  task automatic wait_words(input int count, input string what);
+    longint waited;
+    waited = 0;
+    while (got_words.size() < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400000)
+        fail($sformatf("%s: %0d of %0d output words arrived", what, got_words.size(), count));
+    end
+  endtask
+
+  task automatic finish_case(input string what, input int frame_limit);
+    logic [31:0] value;
+    hold_and_drain();
+    flush_frame();
+    wait_words(int'(words[0]), what);
+    repeat (200) @(negedge clk);
+    if (got_words.size() != int'(words[0]))
+      fail($sformatf("%s: %0d output words, %0d expected", what, got_words.size(), words[0]));
+    decoded.delete();
+    decoded_frames = 0;
+    decode_words(0, got_words.size(), frame_limit, 1'b1);
+    compare_records(records, 0, int'(records[0]), what);
+    apb_read(CLUSTERS, value);
+    if (value != epoch_accepts || value != records[0])
+      fail($sformatf("%s: CLUSTERS reads %0d, %0d accepted, %0d sent", what, value, epoch_accepts, records[0]));
+    apb_read(FRAMES, value);
+    if (value != decoded_frames)
+      fail($sformatf("%s: FRAMES reads %0d, %0d frames received", what, value, decoded_frames));
+  endtask
+
+  function automatic int frame_setting();
+    return setup[5][7:0] == 0 ? 1 : int'(setup[5][7:0]);
+  endfunction
+
+  // Start of a case: the first cluster is offered at once and must wait for the hold release.
+  task automatic start_case(input bit tables, input logic [63:0] list [0:2047]);
+    got_words.delete();
+    @(negedge clk);
+    offer_id++;
+    cl_data = {$urandom, $urandom, 6'($urandom), list[1][57:0]};
+    cl_valid = 1'b1;
+    offer_pending = 1'b1;
+    configure(tables);
+    release_hold();
+  endtask
+
+  task automatic print_figures();
+    if (loop_max >= 0)
+      $display("FIGURE loop_cycles %0d", loop_max);
+    if (pt_delay >= 0)
+      $display("FIGURE passthrough_cycles %0d", pt_delay);
+  endtask
+
+  task automatic measure_passthrough();
+    @(negedge clk);
+    pt_delay = -1;
+    pt_marker = {9{32'hC3A5_0F1E}};
+    @(negedge clk);
+    // the random driver overwrites pt_in at every falling edge, so place the marker after it
+    #0.01 pt_in = pt_marker;
+    repeat (6) @(negedge clk);
+    if (pt_delay < 0)
+      fail("pass-through marker never arrived");
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    bit stopped;
+    int first;
+    int last;
+    real rate;
+    load_case("workload");
+    power_up();
+    measure_passthrough();
+    start_case(1'b1, clusters);
+    compare_mode = 1;
+    bp_mode = 1;
+    bp_percent = 85;
+    drive(clusters, 0, int'(clusters[0]), 0, stopped);
+    first = 200;
+    last = int'(clusters[0]) - 100;
+    rate = real'(last - first) / ((accept_time[last] - accept_time[first]) / 1000.0);
+    $display("FIGURE mclusters_per_s %0.1f", rate);
+    finish_case("workload", frame_setting());
+    print_figures();
+  endtask
+
+  task automatic run_roundtrip();
+    bit stopped;
+    load_case("roundtrip");
+    power_up();
+    start_case(1'b1, clusters);
+    compare_mode = 1;
+    bp_mode = 1;
+    bp_percent = 40;
+    drive(clusters, 0, int'(clusters[0]), 1, stopped);
+    finish_case("roundtrip", frame_setting());
+    check_store(512);
+  endtask
+
+  task automatic run_backpressure();
+    bit stopped;
+    longint accepted_earlier;
+    longint during;
+    load_case("workload");
+    power_up();
+    start_case(1'b1, clusters);
+    compare_mode = 1;
+    bp_mode = 1;
+    bp_percent = 50;
+    fork
+      drive(clusters, 0, int'(clusters[0]), 0, stopped);
+      begin
+        for (int round = 0; round < 2; round++) begin
+          repeat (1500) @(negedge clk);
+          bp_mode = 2;
+          accepted_earlier = accept_count;
+          repeat (3000) @(negedge clk);
+          during = accept_count;
+          repeat (2000) @(negedge clk);
+          if (accept_count != during)
+            fail($sformatf("%0d clusters accepted in the last 2000 of 5000 cycles with out_ready low", accept_count - during));
+          $display("out_ready low for 5000 cycles: %0d clusters accepted", accept_count - accepted_earlier);
+          bp_mode = 1;
+        end
+      end
+    join
+    finish_case("backpressure", frame_setting());
+  endtask
+
+  task automatic run_grid();
+    bit stopped;
+    load_case("grid");
+    power_up();
+    start_case(1'b1, clusters);
+    compare_mode = 1;
+    bp_mode = 0;
+    latency_check = 1'b1;
+    drive(clusters, 0, 60, 2, stopped);
+    latency_check = 1'b0;
+
+    // hold set while clusters are offered: a granted cluster completes, then nothing moves
+    fork
+      drive(clusters, 60, int'(clusters[0]), 0, stopped);
+      begin
+        for (int round = 0; round < 4; round++) begin
+          repeat (20 + $urandom % 40) @(negedge clk);
+          apb_write(CTRL, 32'h1);
+          repeat (2) @(negedge clk);
+          accepts_barred = 1'b1;
+          hold_known = 1'b1;
+          repeat (100 + $urandom % 50) @(negedge clk);
+          release_hold();
+        end
+      end
+    join
+    $display("longest wait from offer to accept %0d cycles", latency_max);
+    finish_case("grid", frame_setting());
+    print_figures();
+  endtask
+
+  task automatic run_tables();
+    bit stopped;
+    logic [31:0] value;
+    int entry;
+    load_case("tables");
+    power_up();
+    start_case(1'b1, clusters);
+    apb_write(CTRL, 32'h1);
+    accepts_barred = 1'b1;
+    for (int probe = 0; probe < 8; probe++) begin
+      entry = int'($urandom % 256);
+      apb_expect(TABLE_Y + 12'(4 * entry), tab[1 - active_set][0][entry], "shadow table Y read back");
+      apb_expect(TABLE_Z + 12'(4 * entry), tab[1 - active_set][1][entry], "shadow table Z read back");
+    end
+    release_hold();
+    compare_mode = 1;
+    bp_mode = 1;
+    bp_percent = 60;
+    drive(clusters, 0, int'(clusters[0]), 1, stopped);
+    finish_case("tables", frame_setting());
+
+    // the refused writes left the shadow copy as loaded
+    for (entry = 0; entry < 256; entry++) begin
+      apb_expect(TABLE_Y + 12'(4 * entry), tab[1 - active_set][0][entry], "shadow table Y after refused writes");
+      apb_expect(TABLE_Z + 12'(4 * entry), tab[1 - active_set][1][entry], "shadow table Z after refused writes");
+    end
+  endtask
+
+  task automatic run_idle();
+    bit stopped;
+    longint waited;
+    load_case("idle");
+    power_up();
+    start_case(1'b1, clusters);
+    compare_mode = 0;
+    bp_mode = 1;
+    bp_percent = 80;
+    drive(clusters, 0, int'(clusters[0]), 3, stopped);
+
+    // the idle limit closes the last frame without a flush
+    waited = 0;
+    forever begin
+      repeat (20) @(negedge clk);
+      waited += 20;
+      decoded.delete();
+      decoded_frames = 0;
+      decode_words(0, got_words.size(), frame_setting(), 1'b0);
+      if (decoded.size() == int'(records[0]))
+        break;
+      if (waited > int'(setup[5][23:8]) + 2000)
+        fail($sformatf("idle limit: %0d of %0d records arrived without a flush", decoded.size(), records[0]));
+    end
+    compare_records(records, 0, int'(records[0]), "idle");
+    $display("idle limit closed the stream into %0d frames", decoded_frames);
+
+    // a flush with no open frame sends nothing
+    hold_and_drain();
+    flush_frame();
+    repeat (300) @(negedge clk);
+    decoded.delete();
+    decoded_frames = 0;
+    decode_words(0, got_words.size(), frame_setting(), 1'b1);
+    compare_records(records, 0, int'(records[0]), "idle after an empty flush");
+    apb_expect(FRAMES, 32'(decoded_frames), "FRAMES after an empty flush");
+  endtask
+
+  task automatic register_map();
+    logic [31:0] value;
+    bit err;
+    bit aborted;
+    apb_expect(TS_ADDR, 32'h0, "TS_ADDR reset value");
+    apb_expect(TS_WDATA_LO, 32'h0, "TS_WDATA_LO reset value");
+    apb_expect(TS_WDATA_HI, 32'h0, "TS_WDATA_HI reset value");
+    apb_expect(TS_RDATA_LO, 32'h0, "TS_RDATA_LO reset value");
+    apb_expect(TS_RDATA_HI, 32'h0, "TS_RDATA_HI reset value");
+
+    // undefined addresses end with an error
+    apb_read(12'h040, value, 1'b1);
+    apb_write(12'h040, 32'hFFFF_FFFF, 1'b1);
+    apb_read(12'h400, value, 1'b1);
+    apb_read(12'h7FC, value, 1'b1);
+
+    // undefined bits read as zero
+    apb_write(FRAME, 32'hFFFF_FFFF);
+    apb_expect(FRAME, 32'h00FF_FFFF, "FRAME field mask");
+    apb_write(FILTER, 32'hFFFF_FFFF);
+    apb_expect(FILTER, 32'h0000_0FFF, "FILTER field mask");
+    apb_write(INIT_P22, 32'hFFFF_FFFF);
+    apb_expect(INIT_P22, 32'h000F_FFFF, "INIT_P22 field mask");
+    apb_write(TS_ADDR, 32'hFFFF_FFFF);
+    apb_expect(TS_ADDR, 32'h0007_01FF, "TS_ADDR field mask");
+    apb_xfer(1'b1, ID, 32'h0, value, err, aborted);
+    apb_expect(ID, ID_VALUE, "ID after a write");
+    apb_write(FRAME, 32'h20);
+    apb_write(FILTER, 32'h44);
+    apb_write(INIT_P22, 32'h1000);
+  endtask
+
+  task automatic run_apb_store();
+    bit stopped;
+    bit background_done;
+    logic [31:0] value;
+    logic [63:0] data;
+    logic [63:0] pattern [0:6];
+    load_case("store");
+    power_up();
+    got_words.delete();
+    check_reset_values();
+    register_map();
+    configure(1'b1);
+    release_hold();
+    compare_mode = 1;
+    bp_mode = 1;
+    bp_percent = 70;
+
+    // track-store access under traffic ends with pslverr and changes nothing
+    background_done = 1'b0;
+    fork
+      drive(clusters, 0, 70, 1, stopped);
+      begin
+        for (int attempt = 0; attempt < 6; attempt++) begin
+          apb_write(TS_ADDR, 32'(clusters[1 + attempt][8:0]));
+          apb_write(TS_WDATA_LO, $urandom);
+          apb_write(TS_CMD, 32'h2, 1'b1);
+          apb_write(TS_CMD, 32'h1, 1'b1);
+          apb_read(TS_RDATA_LO, value);
+          apb_read(CTRL, value);
+        end
+        background_done = 1'b1;
+      end
+    join
+    if (!background_done)
+      fail("background APB thread did not finish");
+    drive(clusters, 70, int'(clusters[0]), 1, stopped);
+    finish_case("store", frame_setting());
+    check_store(512);
+
+    // read back what APB wrote on a track that the filter never used
+    for (int column = 0; column < 7; column++) begin
+      pattern[column] = {$urandom, $urandom};
+      store_write(9'd511, column, pattern[column]);
+    end
+    for (int column = 0; column < 7; column++) begin
+      store_read(9'd511, column, data);
+      if (data !== pattern[column])
+        fail($sformatf("track 511 column %0d reads %016x after writing %016x", column, data, pattern[column]));
+    end
+  endtask
+
+  task automatic run_passthrough();
+    longint start;
+    power_up();
+    measure_passthrough();
+    start = cycle;
+    // the two stations ignore resets, hold and the APB side
+    for (int round = 0; round < 10; round++) begin
+      repeat (50 + $urandom % 100) @(negedge clk);
+      pulse_reset(round % 2 == 0, round % 3 == 0, RESET_NS + real'($urandom % 200));
+    end
+    repeat (200) @(negedge clk);
+    $display("pass-through checked over %0d cycles", cycle - start);
+    print_figures();
+  endtask
+
+  // RESET RUNS
+  int sweep_pslverr = 0;
+  int sweep_cases = 0;
+
+  // Runs the prefix case and resets the core in mid-traffic; the source is reset with it.
+  task automatic reset_in_traffic(input bit apb);
+    bit stopped;
+    bit err;
+    bit aborted;
+    int accepted_before;
+    logic [31:0] value;
+    compare_mode = 2;
+    bp_mode = 1;
+    bp_percent = 70;
+    stop_offers = 1'b0;
+    stopped = 1'b0;
+    fork
+      drive(prefix_clusters, 0, int'(prefix_clusters[0]), 0, stopped);
+      begin
+        wait (epoch_accepts >= 120);
+        repeat ($urandom % 7) @(negedge clk);
+        if (apb) begin
+          fork
+            apb_xfer(1'b0, CLUSTERS, 32'h0, value, err, aborted);
+          join_none
+          repeat (2) @(negedge pclk);
+        end
+        stop_offers = 1'b1;
+        accepted_before = epoch_accepts;
+        pulse_reset(1'b1, apb, RESET_NS);
+      end
+    join
+    stop_offers = 1'b0;
+    if (!stopped)
+      fail("the prefix case ran out before the reset");
+    repeat (8) @(negedge pclk);
+
+    // words before the reset are a prefix of the model's stream
+    decoded.delete();
+    decoded_frames = 0;
+    decode_words(0, got_words.size(), 32, 1'b0);
+    if (decoded.size() > accepted_before)
+      fail("more records before the reset than accepted clusters");
+    for (int r = 0; r < decoded.size(); r++)
+      if (decoded[r] !== prefix_records[r + 1])
+        fail($sformatf("record %0d before the reset decodes as %015x, expected %015x", r, decoded[r], prefix_records[r + 1]));
+    $display("core reset after %0d accepted clusters, %0d words and %0d records out before it", accepted_before, got_words.size(), decoded.size());
+  endtask
+
+  // APB resets in mid-traffic leave the core and the source alone.
+  task automatic apb_reset_in_traffic();
+    bit stopped;
+    bit err;
+    bit aborted;
+    logic [31:0] value;
+    compare_mode = 1;
+    bp_mode = 1;
+    bp_percent = 70;
+    fork
+      drive(clusters, 0, int'(clusters[0]), 0, stopped);
+      begin
+        for (int round = 0; round < 3; round++) begin
+          wait (epoch_accepts >= 40 + 60 * round);
+          fork
+            apb_xfer(1'b1, TS_WDATA_LO, $urandom, value, err, aborted);
+          join_none
+          repeat (1 + round) @(negedge pclk);
+          pulse_reset(1'b0, 1'b1, RESET_NS + 10.0 * real'(round));
+          apb_expect(ID, ID_VALUE, "first access after the APB reset");
+          apb_expect(FILTER, setup[1], "FILTER kept through the APB reset");
+          apb_expect(CTRL, 32'h0, "hold kept clear through the APB reset");
+        end
+      end
+    join
+  endtask
+
+  // Both APB and core outcomes of a reset that meets a transfer in each of its cycles.
+  task automatic reset_sweep(input bit core, input bit apb);
+    logic [31:0] value;
+    logic [31:0] table_before;
+    logic [31:0] table_after;
+    logic [31:0] expected_ts;
+    bit err;
+    bit aborted;
+    int kind;
+    for (kind = 0; kind < 4; kind++) begin
+      for (int j = -2; j < 10; j++) begin
+        // make a reference state that a lost or stale access would change
+        apb_write(FILTER, 32'h123);
+        apb_write(TS_WDATA_LO, 32'h5555_0000 + 32'(j));
+        apb_read(TABLE_Y + 12'(4 * (40 + j)), table_before);
+        table_after = table_before ^ 32'h0000_0001;
+        if (table_after[12:0] == 0)
+          table_after = table_before;
+        fork
+          begin
+            case (kind)
+              0: apb_xfer(1'b0, FILTER, 32'h0, value, err, aborted);
+              1: apb_xfer(1'b1, CTRL, 32'h0, value, err, aborted);
+              2: apb_xfer(1'b1, TS_WDATA_LO, 32'hAAAA_0000 + 32'(j), value, err, aborted);
+              default: apb_xfer(1'b1, TABLE_Y + 12'(4 * (40 + j)), table_after, value, err, aborted);
+            endcase
+          end
+          begin
+            @(negedge pclk);
+            repeat (j + 2) @(negedge pclk);
+            #2.5;
+            // some APB resets leave the transfer driven, to show that pready stays low while the slave is in reset
+            pulse_reset(core, apb, RESET_NS, !(apb && kind == 0 && j % 2 == 0));
+          end
+        join
+        sweep_cases++;
+        if (err)
+          sweep_pslverr++;
+        if (kind == 0 && !aborted && !err && value != 32'h123)
+          fail($sformatf("FILTER read with a reset at cycle %0d ends without error and reads 0x%08x", j, value));
+        repeat (6) @(negedge pclk);
+
+        // the first access after the reset is served
+        apb_expect(ID, ID_VALUE, "first access after the reset");
+        if (core) begin
+          apb_expect(CTRL, 32'h1, "CTRL after a core reset that met a transfer");
+          apb_expect(FILTER, 32'h44, "FILTER after a core reset that met a transfer");
+        end else
+          apb_expect(FILTER, 32'h123, "FILTER after an APB reset");
+        if (kind == 2) begin
+          apb_read(TS_WDATA_LO, value);
+          expected_ts = core ? 32'h0 : 32'h5555_0000 + 32'(j);
+          if (core && value !== 32'h0)
+            fail($sformatf("TS_WDATA_LO reads 0x%08x after a core reset", value));
+          if (!core && value !== expected_ts && !(value === 32'hAAAA_0000 + 32'(j)))
+            fail($sformatf("TS_WDATA_LO reads 0x%08x after an abandoned write", value));
+        end
+        if (kind == 3) begin
+          apb_read(TABLE_Y + 12'(4 * (40 + j)), value);
+          if (!aborted && !err && value !== table_after)
+            fail($sformatf("table write completed at reset cycle %0d but the entry reads 0x%08x", j, value));
+          if (value !== table_after && value !== table_before)
+            fail($sformatf("table entry reads 0x%08x after a reset met its write", value));
+          apb_write(TABLE_Y + 12'(4 * (40 + j)), table_before);
+        end
+        if (core)
+          accepts_barred = 1'b1;
+      end
+    end
+    $display("reset sweep: %0d transfers, %0d ended with pslverr", sweep_cases, sweep_pslverr);
+  endtask
+
+  task automatic run_reset(input bit core, input bit apb, input bit random_start);
+    logic [31:0] value;
+    bit stopped;
+    if (random_start) begin
+      // no reset yet: the block starts from whatever state it powered up in
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      bp_mode = 1;
+      for (int step = 0; step < 60; step++) begin
+        @(negedge pclk);
+        psel = 1'($urandom);
+        penable = 1'($urandom);
+        pwrite = 1'($urandom);
+        paddr = 12'($urandom);
+        pwdata = $urandom;
+        cl_valid = 1'($urandom);
+        cl_data = {$urandom, $urandom, $urandom, $urandom};
+      end
+      psel = 1'b0;
+      penable = 1'b0;
+      cl_valid = 1'b0;
+      #($urandom % 7);
+      pulse_reset(1'b1, 1'b1, RESET_NS);
+      repeat (4) @(negedge pclk);
+      armed = 1'b1;
+    end else
+      power_up();
+
+    if (core) begin
+      load_prefix("reset_a");
+      load_case("reset_b");
+      got_words.delete();
+      configure(1'b1);
+      release_hold();
+      reset_in_traffic(apb);
+
+      // after a core reset the next case decodes against a fresh model
+      start_case(1'b0, clusters);
+      compare_mode = 1;
+      drive(clusters, 0, int'(clusters[0]), 1, stopped);
+      finish_case("after the reset", frame_setting());
+      check_store(12);
+
+      // a long core reset ends every access with pslverr
+      fork
+        pulse_reset(1'b1, 1'b0, 1500.0);
+        begin
+          repeat (20) @(negedge pclk);
+          apb_read(ID, value, 1'b1);
+          apb_read(FILTER, value, 1'b1);
+        end
+      join
+      repeat (6) @(negedge pclk);
+    end else begin
+      load_case("reset_a");
+      start_case(1'b1, clusters);
+      apb_reset_in_traffic();
+      finish_case("through the APB resets", frame_setting());
+    end
+
+    reset_sweep(core, apb);
+
+    // the block works after the sweep
+    if (core) begin
+      start_case(1'b0, clusters);
+      compare_mode = 1;
+      drive(clusters, 0, int'(clusters[0]), 0, stopped);
+      finish_case("after the reset sweep", frame_setting());
+    end
+  endtask
+
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(500_000.0 + 100_000.0 * period_ns);
+    fail("watchdog");
+  end
+
+  // MAIN
+  initial begin
+    #1;
+    load_tables();
+    case (test)
+      "workload":     run_workload();
+      "roundtrip":    run_roundtrip();
+      "backpressure": run_backpressure();
+      "grid":         run_grid();
+      "tables":       run_tables();
+      "idle":         run_idle();
+      "apb_store":    run_apb_store();
+      "passthrough":  run_passthrough();
+      "reset_core":   run_reset(1'b1, 1'b0, 1'b0);
+      "reset_apb":    run_reset(1'b0, 1'b1, 1'b0);
+      "reset_both":   run_reset(1'b1, 1'b1, 1'b1);
+      default:        fail("unknown test");
+    endcase
+    repeat (10) @(negedge clk);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
