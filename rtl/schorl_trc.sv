@@ -192,6 +192,7 @@ module schorl_trc (
   trc_prop u_prop (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
     .accept             (accept),
     .accept_track       (accept_track),
     .accept_row         (accept_row),

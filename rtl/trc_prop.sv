@@ -4,6 +4,7 @@ module trc_prop
 (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   // ACCEPTED CLUSTER, CYCLE 0
   input  logic               accept,
@@ -57,13 +58,21 @@ module trc_prop
   localparam int STAGE_B = RETURN_LATENCY - 1;   // issue offset of the accumulate
 
   localparam int QUANT_ROW   = CYCLE_QUANT_START / II;
-  localparam int RECIP_ROW   = (CYCLE_DET_READY + RECIP_LATENCY - 2) / II;
-  localparam int SIDE_ROW    = CYCLE_SIDE_START / II;
-  localparam int SCALE_ROW   = (CYCLE_UPDATE_READY - 2) / II;
+  localparam int RECIP_READ  = CYCLE_DET_READY + RECIP_LATENCY - 2;
+  localparam int RECIP_ROW   = RECIP_READ / II;
   localparam int RECORD_ROW  = (CYCLE_RECORD_READY - 1) / II;
-  localparam int WRITE_ROW   = (CYCLE_UPDATE_READY - 1) / II;
   localparam int RECORD_PHASE = (CYCLE_RECORD_READY - 1) % II;
+  localparam int WRITE_ROW   = (CYCLE_UPDATE_READY - 1) / II;
   localparam int WRITE_PHASE  = (CYCLE_UPDATE_READY - 1) % II;
+
+  // The side products and the covariance scaling read row SIDE_ROW, and every field of the
+  // write register loads between FIELD_FIRST and CYCLE_UPDATE_READY, after the previous
+  // cluster's word has gone.
+  localparam int SIDE_ROW    = WRITE_ROW - 1;
+  localparam int SIDE_START  = SIDE_ROW * II;
+  localparam int SCALE_START = SIDE_START + 3;
+  localparam int FIELD_FIRST = CYCLE_UPDATE_READY - II + 1;
+  localparam int LATE_EDGE   = SIDE_START + II;   // fields taken from row SIDE_ROW at its last edge
 
   if (RETURN_LATENCY != 5) begin : g_return_latency
     $error("the return path is three lane stages, the pair sum and the accumulate");
@@ -75,6 +84,11 @@ module trc_prop
 
   if (RECORD_LATENCY != 1 || COEFF_READY != 3) begin : g_record_latency
     $error("the record register and the coefficients take one cycle each");
+  end
+
+  if (CYCLE_SI_READY > SIDE_START || SCALE_START + 2 < FIELD_FIRST || SIDE_START + 9 > CYCLE_UPDATE_READY ||
+      LATE_EDGE > CYCLE_UPDATE_READY || LATE_EDGE < FIELD_FIRST) begin : g_side_window
+    $error("the side products and the scaling must fit the row before the write row");
   end
 
   // SCHEDULE LOOKUP
@@ -135,6 +149,181 @@ module trc_prop
     return -1;
   endfunction
 
+  // The last landing edge of a chain, or -1.
+  function automatic int chain_last_landing(input int chain);
+    int last;
+    last = -1;
+    for (int k = 0; k < TERMS; k++) begin
+      if (VALUE_CHAIN[TERM_DST[k]] == chain && TERM_ISSUE[k] + RETURN_LATENCY > last) begin
+        last = TERM_ISSUE[k] + RETURN_LATENCY;
+      end
+    end
+    return last;
+  endfunction
+
+  // A chain row holds a partial sum wider than 20 bits when a term lands in it.
+  function automatic bit chain_wide(input int chain, input int row);
+    for (int k = 0; k < TERMS; k++) begin
+      if (VALUE_CHAIN[TERM_DST[k]] == chain && (TERM_ISSUE[k] + RETURN_LATENCY) / II == row) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Rows are clipped to 20 bits when they move on, which needs every term of one value in one row.
+  function automatic bit landings_split();
+    for (int k = 0; k < TERMS; k++) begin
+      for (int m = 0; m < TERMS; m++) begin
+        if (TERM_DST[k] == TERM_DST[m] && (TERM_ISSUE[k] + RETURN_LATENCY) / II != (TERM_ISSUE[m] + RETURN_LATENCY) / II) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Chains that end in an array result are copied to the write register from the row of their last landing.
+  function automatic int field_row(input int chain);
+    if (chain_last_landing(chain) < SIDE_START) begin
+      return -1;
+    end
+    return (chain_last_landing(chain) < LATE_EDGE) ? SIDE_ROW : WRITE_ROW;
+  endfunction
+
+  // The last row in which a chain is read.
+  function automatic int chain_last_row(input int chain);
+    int last;
+    last = 0;
+    for (int k = 0; k < TERMS; k++) begin
+      for (int n = 0; n < 2 * TERM_COUNT[k]; n++) begin
+        int value;
+        value = (n == 0) ? TERM_A0[k] : (n == 1) ? TERM_B0[k] : (n == 2) ? TERM_A1[k] : TERM_B1[k];
+        if ((value == chain || VALUE_CHAIN[value] == chain) && TERM_ISSUE[k] / II > last) begin
+          last = TERM_ISSUE[k] / II;
+        end
+      end
+      if (VALUE_CHAIN[TERM_DST[k]] == chain && (TERM_ISSUE[k] + STAGE_B) / II > last) begin
+        last = (TERM_ISSUE[k] + STAGE_B) / II;
+      end
+    end
+    if ((chain == V_X0 || chain == V_X1 || chain == V_P00 || chain == V_P11) && QUANT_ROW > last) begin
+      last = QUANT_ROW;
+    end
+    if ((chain == V_P00 || chain == V_P01 || chain == V_P11) && RECIP_ROW > last) begin
+      last = RECIP_ROW;
+    end
+    if ((chain == V_X0 || chain == V_X1) && SIDE_ROW > last) begin
+      last = SIDE_ROW;
+    end
+    if (field_row(chain) > last) begin
+      last = field_row(chain);
+    end
+    return last;
+  endfunction
+
+  function automatic int chain_width(input int chain, input int row);
+    if (chain_wide(chain, row)) begin
+      return 24;
+    end
+    if (row == 0 && (chain == V_P00 || chain == V_P11)) begin
+      return 21;
+    end
+    return 20;
+  endfunction
+
+  // 0 none, 1 preset, 2 landing, 3 shift from the row before.
+  function automatic int chain_source(input int chain, input int row, input int phase);
+    int edge_number;
+    edge_number = edge_into(row, phase);
+    if (row == 0 && phase == II - 1) begin
+      return 0;
+    end
+    if (edge_number == COEFF_READY) begin
+      return 1;
+    end
+    if (chain_term(chain, edge_number) >= 0) begin
+      return 2;
+    end
+    if (phase == II - 1) begin
+      return 3;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [II-1:0] chain_mask(input int chain, input int row);
+    logic [II-1:0] mask;
+    mask = '0;
+    for (int f = 0; f < II; f++) begin
+      mask[f] = chain_source(chain, row, f) != 0;
+    end
+    return mask;
+  endfunction
+
+  // The first chain of a row with the same load phases shares its clock gate.
+  function automatic int chain_leader(input int chain, input int row);
+    for (int c = 0; c < CHAINS; c++) begin
+      if (row <= chain_last_row(c) && chain_mask(c, row) == chain_mask(chain, row)) begin
+        return c;
+      end
+    end
+    return chain;
+  endfunction
+
+  // Phases at which a return slot's stage serves a term with the given shift.
+  function automatic logic [II-1:0] shift_mask(input int slot, input int shift);
+    logic [II-1:0] mask;
+    mask = '0;
+    for (int f = 0; f < II; f++) begin
+      int k;
+      k = slot_term(slot, f, STAGE_B);
+      mask[f] = k >= 0 && TERM_SHIFT[k] == shift;
+    end
+    return mask;
+  endfunction
+
+  // Phases at which a return slot adds into the given chain row.
+  function automatic logic [II-1:0] target_mask(input int slot, input int chain, input int row);
+    logic [II-1:0] mask;
+    mask = '0;
+    for (int f = 0; f < II; f++) begin
+      int k;
+      k = slot_term(slot, f, STAGE_B);
+      mask[f] = k >= 0 && VALUE_CHAIN[TERM_DST[k]] == chain && (TERM_ISSUE[k] + STAGE_B) / II == row;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [II-1:0] issue_mask(input int lane);
+    logic [II-1:0] mask;
+    for (int f = 0; f < II; f++) begin
+      mask[f] = lane_issue(lane, f) >= 0;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [II-1:0] negate_mask(input int slot);
+    logic [II-1:0] mask;
+    for (int f = 0; f < II; f++) begin
+      int k;
+      k = slot_term(slot, f, STAGE_A);
+      mask[f] = k >= 0 && TERM_NEG0[k] != 0;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [II-1:0] stage_mask(input int slot, input int offset);
+    logic [II-1:0] mask;
+    for (int f = 0; f < II; f++) begin
+      mask[f] = slot_term(slot, f, offset) >= 0;
+    end
+    return mask;
+  endfunction
+
+  if (landings_split()) begin : g_split
+    $error("every term of one accumulated value must land in one row");
+  end
+
   // Rounding half of a term's shift plus the ones that turn complemented products into negated ones.
   function automatic logic signed [40:0] term_bias(input int shift, input int negations);
     if (shift > 0) begin
@@ -166,17 +355,17 @@ module trc_prop
   endfunction
 
   // PHASE
-  // The counter restarts from every accept, so it follows the scheduler's grid.
-  logic [PHASE_BITS-1:0] phase_q;
-  logic [PHASE_BITS-1:0] phase_next;
+  // The one-hot phase restarts from every accept, so it follows the scheduler's grid.  Each
+  // group of registers takes its own registered copy of phase_next, which bounds the load on
+  // any phase flop; the copies are kept apart in synthesis.
+  logic [II-1:0] phase_q;
+  logic [II-1:0] phase_next;
 
-  assign phase_next = (phase_q == PHASE_BITS'(II - 1)) ? '0 : phase_q + 1'b1;
+  assign phase_next = accept ? II'(1) << (1 % II) : {phase_q[II-2:0], phase_q[II-1]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      phase_q <= '0;
-    end else if (accept) begin
-      phase_q <= PHASE_BITS'(1 % II);
+      phase_q <= II'(1);
     end else begin
       phase_q <= phase_next;
     end
@@ -192,7 +381,7 @@ module trc_prop
           valid_q[r] <= 1'b0;
         end else if (accept) begin
           valid_q[r] <= 1'b1;
-        end else if (phase_q == PHASE_BITS'(II - 1)) begin
+        end else if (phase_q[II-1]) begin
           valid_q[r] <= 1'b0;
         end
       end
@@ -200,7 +389,7 @@ module trc_prop
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           valid_q[r] <= 1'b0;
-        end else if (phase_q == PHASE_BITS'(II - 1)) begin
+        end else if (phase_q[II-1]) begin
           valid_q[r] <= valid_q[r-1];
         end
       end
@@ -209,17 +398,19 @@ module trc_prop
 
   // CLUSTER FIELDS
   // The ingest input register holds the cluster until the next accept, so it serves as row 0.
-  logic [56:0] cluster_row [ROWS];
-  logic [56:0] cluster_store [ROWS];
+  logic [56:0] cluster_row [SIDE_ROW+1];
+  logic [56:0] cluster_store [SIDE_ROW+1];
 
-  trc_row_store #(.WIDTH(57), .ROWS(ROWS), .LOAD_EDGE(II)) u_cluster_store (
-    .clk       (clk),
-    .phase     (phase_q),
-    .load_data ({accept_track, accept_row, accept_z, accept_y}),
-    .row_q     (cluster_store)
+  trc_row_store #(.WIDTH(57), .ROWS(SIDE_ROW + 1), .LOAD_EDGE(II)) u_cluster_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  ({accept_track, accept_row, accept_z, accept_y}),
+    .row_q      (cluster_store)
   );
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_cluster
+  for (genvar r = 0; r <= SIDE_ROW; r++) begin : g_cluster
     if (r == 0) begin : g_input
       assign cluster_row[r] = {accept_track, accept_row, accept_z, accept_y};
     end else begin : g_store
@@ -236,7 +427,8 @@ module trc_prop
   logic [7:0]        step_square;
   logic [7:0]        hits_next;
   logic              step_escape;
-  logic [20:0]       coeff_row [ROWS];
+  logic [12:0]       coeff_row [1];
+  logic [7:0]        hits_row [SIDE_ROW+1];
 
   assign last_row    = read_word[407:400];
   assign hits        = read_word[415:408];
@@ -246,11 +438,22 @@ module trc_prop
   assign hits_next   = (hits == 8'hFF) ? hits : hits + 8'd1;
   assign step_escape = (row_step > 9'sd15) || (row_step < -9'sd15);
 
-  trc_row_store #(.WIDTH(21), .ROWS(ROWS), .LOAD_EDGE(COEFF_READY)) u_coeff_store (
-    .clk       (clk),
-    .phase     (phase_q),
-    .load_data ({hits_next, step_square, step_short}),
-    .row_q     (coeff_row)
+  trc_row_store #(.WIDTH(13), .ROWS(1), .LOAD_EDGE(COEFF_READY)) u_coeff_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  ({step_square, step_short}),
+    .row_q      (coeff_row)
+  );
+
+  trc_row_store #(.WIDTH(8), .ROWS(SIDE_ROW + 1), .LOAD_EDGE(COEFF_READY)) u_hits_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  (hits_next),
+    .row_q      (hits_row)
   );
 
   // ACCUMULATOR PRESETS
@@ -271,41 +474,109 @@ module trc_prop
   end
 
   // REGISTER CHAINS
-  // Each word value and the accumulators preset from it share one 24-bit register per row.
+  // Each word value and the accumulators preset from it share one register per row.  A row
+  // that takes a landing is 24 bits wide; the move to the next row clips it to 20 bits, which
+  // is how every later reader sees it.  Rows of a chain with the same load phases share a clock gate.
   logic signed [23:0] chain_q   [ROWS][CHAINS];
+  logic signed [19:0] chain_sat [ROWS][CHAINS];
+  logic               leader_clk [ROWS][CHAINS];
   logic signed [23:0] slot_sum  [LANES];
   logic signed [19:0] slot_gain [LANES];
 
   for (genvar c = 0; c < CHAINS; c++) begin : g_chain
     for (genvar r = 0; r < ROWS; r++) begin : g_row
-      logic signed [23:0] next [II];
+      localparam int WIDTH = chain_width(c, r);
+      localparam logic [II-1:0] MASK = chain_mask(c, r);
+      localparam int LEADER = chain_leader(c, r);
+      localparam int SOURCES = $countones(MASK);
 
-      for (genvar f = 0; f < II; f++) begin : g_phase
-        localparam int EDGE = edge_into(r, f);
-        localparam int TERM = chain_term(c, EDGE);
-        localparam int SOURCE_ROW = (f == II - 1 && r > 0) ? r - 1 : r;
+      if (r > chain_last_row(c)) begin : g_unused
+        assign chain_q[r][c]    = '0;
+        assign chain_sat[r][c]  = '0;
+        assign leader_clk[r][c] = 1'b0;
+      end else begin : g_stored
+        logic signed [WIDTH-1:0] value_q;
+        logic signed [WIDTH-1:0] next;
+        logic signed [WIDTH-1:0] by_phase [II];
+        // A row that shares another row's gate and takes a single source needs no phase copy.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [II-1:0]           select_q;
+        /* verilator lint_on UNUSEDSIGNAL */
 
-        if (EDGE == COEFF_READY) begin : g_load
-          assign next[f] = chain_preset[c];
-        end else if (TERM >= 0) begin : g_land
-          assign next[f] = slot_sum[TERM_LANE0[TERM]];
-        end else if (EDGE == CHAIN_CLIP_EDGE[c]) begin : g_clip
-          assign next[f] = 24'(saturate20(48'(chain_q[SOURCE_ROW][c])));
-        end else begin : g_move
-          assign next[f] = chain_q[SOURCE_ROW][c];
+        for (genvar f = 0; f < II; f++) begin : g_phase
+          localparam int SOURCE = chain_source(c, r, f);
+
+          if (SOURCE == 1) begin : g_preset
+            assign by_phase[f] = WIDTH'(chain_preset[c]);
+          end else if (SOURCE == 2) begin : g_land
+            assign by_phase[f] = WIDTH'(slot_sum[TERM_LANE0[chain_term(c, edge_into(r, f))]]);
+          end else if (SOURCE == 3 && WIDTH == 20) begin : g_clip
+            assign by_phase[f] = saturate20(48'(chain_q[r-1][c]));
+          end else if (SOURCE == 3) begin : g_move
+            assign by_phase[f] = WIDTH'(chain_q[r-1][c]);
+          end else begin : g_none
+            assign by_phase[f] = '0;
+          end
+
+          if (MASK[f] && (LEADER == c || SOURCES > 1)) begin : g_select
+            (* keep *) always_ff @(posedge clk) begin
+              select_q[f] <= reset_n & phase_next[f];
+            end
+          end else begin : g_fixed
+            assign select_q[f] = 1'b0;
+          end
         end
-      end
 
-      always_ff @(posedge clk) begin
-        chain_q[r][c] <= next[phase_q];
+        if (SOURCES == 1) begin : g_single
+          always_comb begin
+            next = '0;
+            for (int f = 0; f < II; f++) begin
+              if (MASK[f]) begin
+                next = by_phase[f];
+              end
+            end
+          end
+        end else begin : g_multiple
+          always_comb begin
+            next = '0;
+            for (int f = 0; f < II; f++) begin
+              if (MASK[f]) begin
+                next = next | ({WIDTH{select_q[f]}} & by_phase[f]);
+              end
+            end
+          end
+        end
+
+        if (LEADER == c) begin : g_gate
+          trc_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (|select_q),
+            .scan_en   (scan_en),
+            .gated_clk (leader_clk[r][c])
+          );
+        end else begin : g_shared
+          assign leader_clk[r][c] = 1'b0;
+        end
+
+        always_ff @(posedge leader_clk[r][LEADER]) begin
+          value_q <= next;
+        end
+
+        assign chain_q[r][c] = 24'(value_q);
+
+        if (WIDTH == 20) begin : g_narrow
+          assign chain_sat[r][c] = value_q;
+        end else begin : g_wide
+          assign chain_sat[r][c] = saturate20(48'(value_q));
+        end
       end
     end
   end
 
   // OTHER WORKING-SET VALUES
-  logic [23:0]        quant_row [ROWS];
-  logic [59:0]        inverse_row [ROWS];
-  logic [19:0]        gain_row [6][ROWS];
+  logic [23:0]        quant_row [SIDE_ROW+1];
+  logic [59:0]        inverse_row [SIDE_ROW+1];
+  logic [19:0]        gain_row [6][SIDE_ROW+1];
   logic signed [7:0]  q_y;
   logic signed [7:0]  q_z;
   logic [3:0]         step_y3;
@@ -314,33 +585,38 @@ module trc_prop
   logic signed [19:0] si01;
   logic signed [19:0] si11;
 
-  trc_row_store #(.WIDTH(24), .ROWS(ROWS), .LOAD_EDGE(CYCLE_RY_HAT_READY)) u_quant_store (
-    .clk       (clk),
-    .phase     (phase_q),
-    .load_data ({step_z3, q_z, step_y3, q_y}),
-    .row_q     (quant_row)
+  trc_row_store #(.WIDTH(24), .ROWS(SIDE_ROW + 1), .LOAD_EDGE(CYCLE_RY_HAT_READY)) u_quant_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  ({step_z3, q_z, step_y3, q_y}),
+    .row_q      (quant_row)
   );
 
-  trc_row_store #(.WIDTH(60), .ROWS(ROWS), .LOAD_EDGE(CYCLE_SI_READY)) u_inverse_store (
-    .clk       (clk),
-    .phase     (phase_q),
-    .load_data ({si11, si01, si00}),
-    .row_q     (inverse_row)
+  trc_row_store #(.WIDTH(60), .ROWS(SIDE_ROW + 1), .LOAD_EDGE(CYCLE_SI_READY)) u_inverse_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  ({si11, si01, si00}),
+    .row_q      (inverse_row)
   );
 
   for (genvar g = 0; g < 6; g++) begin : g_gain
     localparam int TERM = value_term(V_K20 + g);
 
-    trc_row_store #(.WIDTH(20), .ROWS(ROWS), .LOAD_EDGE(TERM_ISSUE[TERM] + RETURN_LATENCY)) u_store (
-      .clk       (clk),
-      .phase     (phase_q),
-      .load_data (slot_gain[TERM_LANE0[TERM]]),
-      .row_q     (gain_row[g])
+    trc_row_store #(.WIDTH(20), .ROWS(SIDE_ROW + 1), .LOAD_EDGE(TERM_ISSUE[TERM] + RETURN_LATENCY)) u_store (
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .scan_en    (scan_en),
+      .phase_next (phase_next),
+      .load_data  (slot_gain[TERM_LANE0[TERM]]),
+      .row_q      (gain_row[g])
     );
   end
 
   // OPERAND VIEWS
-  // Accumulated values are saturated to 20 bits when read; the stored word values never need it.
   // Only the views that the schedule reads are used, the rest are removed by synthesis.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [19:0] view [ROWS][VALUES];
@@ -351,20 +627,20 @@ module trc_prop
       if (v < CHAINS) begin : g_word
         assign view[r][v] = chain_q[r][v][19:0];
       end else if (VALUE_CHAIN[v] >= 0) begin : g_accumulator
-        assign view[r][v] = saturate20(48'(chain_q[r][VALUE_CHAIN[v]]));
-      end else if (v == V_A) begin : g_a
+        assign view[r][v] = chain_sat[r][VALUE_CHAIN[v]];
+      end else if (v == V_A && r == 0) begin : g_a
         assign view[r][v] = 20'($signed(coeff_row[r][4:0]));
-      end else if (v == V_A2X) begin : g_a2x
+      end else if (v == V_A2X && r == 0) begin : g_a2x
         assign view[r][v] = 20'($signed(coeff_row[r][4:0])) <<< 1;
-      end else if (v == V_ASQ) begin : g_asq
+      end else if (v == V_ASQ && r == 0) begin : g_asq
         assign view[r][v] = 20'(coeff_row[r][12:5]);
-      end else if (v == V_RY_HAT) begin : g_ry_hat
+      end else if (v == V_RY_HAT && r <= SIDE_ROW) begin : g_ry_hat
         assign view[r][v] = 20'($signed(quant_row[r][7:0])) <<< quant_row[r][11:8];
-      end else if (v == V_RZ_HAT) begin : g_rz_hat
+      end else if (v == V_RZ_HAT && r <= SIDE_ROW) begin : g_rz_hat
         assign view[r][v] = 20'($signed(quant_row[r][19:12])) <<< quant_row[r][23:20];
-      end else if (v >= V_SI00 && v <= V_SI11) begin : g_inverse
+      end else if (v >= V_SI00 && v <= V_SI11 && r <= SIDE_ROW) begin : g_inverse
         assign view[r][v] = inverse_row[r][20*(v-V_SI00) +: 20];
-      end else if (v >= V_K20 && v <= V_K41) begin : g_gain
+      end else if (v >= V_K20 && v <= V_K41 && r <= SIDE_ROW) begin : g_gain
         assign view[r][v] = $signed(gain_row[v-V_K20][r]);
       end else begin : g_none
         assign view[r][v] = '0;
@@ -374,6 +650,8 @@ module trc_prop
 
   // OPERAND CROSSBAR
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    localparam logic [II-1:0] MASK = issue_mask(k);
+    logic [II-1:0]      select_q;
     logic signed [19:0] a_by_phase [II];
     logic signed [19:0] b_by_phase [II];
 
@@ -382,16 +660,30 @@ module trc_prop
 
       if (ISSUE >= 0) begin : g_issue
         localparam int ROW = TERM_ISSUE[ISSUE/2] / II;
+
+        (* keep *) always_ff @(posedge clk) begin
+          select_q[f] <= reset_n & phase_next[f];
+        end
+
         assign a_by_phase[f] = view[ROW][issue_operand(ISSUE, 1'b0)];
         assign b_by_phase[f] = view[ROW][issue_operand(ISSUE, 1'b1)];
       end else begin : g_idle
+        assign select_q[f]   = 1'b0;
         assign a_by_phase[f] = '0;
         assign b_by_phase[f] = '0;
       end
     end
 
-    assign lane_a[k] = a_by_phase[phase_q];
-    assign lane_b[k] = b_by_phase[phase_q];
+    always_comb begin
+      lane_a[k] = '0;
+      lane_b[k] = '0;
+      for (int f = 0; f < II; f++) begin
+        if (MASK[f]) begin
+          lane_a[k] = lane_a[k] | ({20{select_q[f]}} & a_by_phase[f]);
+          lane_b[k] = lane_b[k] | ({20{select_q[f]}} & b_by_phase[f]);
+        end
+      end
+    end
   end
 
   // RETURN PATH: PAIR SUM
@@ -399,39 +691,57 @@ module trc_prop
   logic signed [40:0] pair_sum_q [LANES];
 
   for (genvar s = 0; s < LANES; s++) begin : g_pair
-    logic [II-1:0]      negate_first;
-    logic [II-1:0]      negate_second;
+    localparam logic [II-1:0] MASK = stage_mask(s, STAGE_A);
+    logic [II-1:0]      select_q;
     logic signed [40:0] second_by_phase [II];
     logic signed [40:0] bias_by_phase [II];
     logic signed [40:0] first;
     logic signed [40:0] second;
+    logic signed [40:0] bias;
 
     for (genvar f = 0; f < II; f++) begin : g_phase
       localparam int TERM = slot_term(s, f, STAGE_A);
 
       if (TERM >= 0 && TERM_COUNT[TERM] == 2) begin : g_two
-        assign negate_first[f]    = TERM_NEG0[TERM] != 0;
-        assign negate_second[f]   = TERM_NEG1[TERM] != 0;
-        assign second_by_phase[f] = 41'(lane_product[TERM_LANE1[TERM]]);
+        assign second_by_phase[f] = (TERM_NEG1[TERM] != 0) ? ~41'(lane_product[TERM_LANE1[TERM]]) :
+                                                              41'(lane_product[TERM_LANE1[TERM]]);
         assign bias_by_phase[f]   = term_bias(TERM_SHIFT[TERM], TERM_NEG0[TERM] + TERM_NEG1[TERM]);
       end else if (TERM >= 0) begin : g_one
-        assign negate_first[f]    = TERM_NEG0[TERM] != 0;
-        assign negate_second[f]   = 1'b0;
         assign second_by_phase[f] = '0;
         assign bias_by_phase[f]   = term_bias(TERM_SHIFT[TERM], TERM_NEG0[TERM]);
       end else begin : g_idle
-        assign negate_first[f]    = 1'b0;
-        assign negate_second[f]   = 1'b0;
         assign second_by_phase[f] = '0;
         assign bias_by_phase[f]   = '0;
       end
+
+      if (MASK[f]) begin : g_select
+        (* keep *) always_ff @(posedge clk) begin
+          select_q[f] <= reset_n & phase_next[f];
+        end
+      end else begin : g_fixed
+        assign select_q[f] = 1'b0;
+      end
     end
 
-    assign first  = negate_first[phase_q] ? ~41'(lane_product[s]) : 41'(lane_product[s]);
-    assign second = negate_second[phase_q] ? ~second_by_phase[phase_q] : second_by_phase[phase_q];
+    always_comb begin
+      second = '0;
+      bias   = '0;
+      for (int f = 0; f < II; f++) begin
+        if (MASK[f]) begin
+          second = second | ({41{select_q[f]}} & second_by_phase[f]);
+          bias   = bias | ({41{select_q[f]}} & bias_by_phase[f]);
+        end
+      end
+    end
+
+    if (negate_mask(s) != '0) begin : g_negate
+      assign first = (|(select_q & negate_mask(s))) ? ~41'(lane_product[s]) : 41'(lane_product[s]);
+    end else begin : g_plain
+      assign first = 41'(lane_product[s]);
+    end
 
     always_ff @(posedge clk) begin
-      pair_sum_q[s] <= first + second + bias_by_phase[phase_q];
+      pair_sum_q[s] <= first + second + bias;
     end
   end
 
@@ -440,31 +750,66 @@ module trc_prop
   // 20-bit result, and only prediction terms share a destination, which stay below 2^20
   // whenever the cluster is coded.
   for (genvar s = 0; s < LANES; s++) begin : g_accumulate
-    logic signed [40:0] shifted_by_phase [II];
-    logic signed [23:0] acc_by_phase [II];
+    localparam logic [II-1:0] MASK = stage_mask(s, STAGE_B);
+    logic [II-1:0]      select_q;
     logic signed [40:0] shifted;
     logic signed [23:0] acc;
     logic               overflow;
 
     for (genvar f = 0; f < II; f++) begin : g_phase
-      localparam int TERM = slot_term(s, f, STAGE_B);
-
-      if (TERM >= 0) begin : g_term
-        assign shifted_by_phase[f] = pair_sum_q[s] >>> TERM_SHIFT[TERM];
-
-        if (VALUE_CHAIN[TERM_DST[TERM]] >= 0) begin : g_chain
-          assign acc_by_phase[f] = chain_q[(TERM_ISSUE[TERM] + STAGE_B) / II][VALUE_CHAIN[TERM_DST[TERM]]];
-        end else begin : g_fresh
-          assign acc_by_phase[f] = '0;
+      if (MASK[f]) begin : g_select
+        (* keep *) always_ff @(posedge clk) begin
+          select_q[f] <= reset_n & phase_next[f];
         end
-      end else begin : g_idle
-        assign shifted_by_phase[f] = '0;
-        assign acc_by_phase[f]     = '0;
+      end else begin : g_fixed
+        assign select_q[f] = 1'b0;
       end
     end
 
-    assign shifted  = shifted_by_phase[phase_q];
-    assign acc      = acc_by_phase[phase_q];
+    logic signed [40:0] shifted_by [16];
+    logic signed [40:0] shifted_part [16];
+    logic signed [23:0] acc_part [ROWS][CHAINS];
+
+    for (genvar shift = 0; shift < 16; shift++) begin : g_shift
+      localparam logic [II-1:0] SHIFT_MASK = shift_mask(s, shift);
+
+      assign shifted_by[shift] = pair_sum_q[s] >>> shift;
+
+      if (SHIFT_MASK != '0) begin : g_used
+        assign shifted_part[shift] = {41{|(select_q & SHIFT_MASK)}} & shifted_by[shift];
+      end else begin : g_unused
+        assign shifted_part[shift] = '0;
+      end
+    end
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+      for (genvar c = 0; c < CHAINS; c++) begin : g_target
+        localparam logic [II-1:0] TARGET_MASK = target_mask(s, c, row);
+
+        if (TARGET_MASK != '0) begin : g_used
+          assign acc_part[row][c] = {24{|(select_q & TARGET_MASK)}} & chain_q[row][c];
+        end else begin : g_unused
+          assign acc_part[row][c] = '0;
+        end
+      end
+    end
+
+    always_comb begin
+      shifted = '0;
+      for (int shift = 0; shift < 16; shift++) begin
+        shifted = shifted | shifted_part[shift];
+      end
+    end
+
+    always_comb begin
+      acc = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        for (int c = 0; c < CHAINS; c++) begin
+          acc = acc | acc_part[row][c];
+        end
+      end
+    end
+
     assign overflow = (shifted > 41'sh3FFFFF) || (shifted < -41'sh400000);
 
     always_comb begin
@@ -529,54 +874,47 @@ module trc_prop
   assign quant_escape = escape2_q || (symbol_y > 24'sd127) || (symbol_y < -24'sd127) ||
                         (symbol_z > 24'sd127) || (symbol_z < -24'sd127);
 
-  // RECIPROCAL AND SIDE UPDATE
+  // RECIPROCAL, SIDE PRODUCTS AND SCALING
   localparam int DET_TERM = value_term(V_DET);
 
   logic               det_escape;
-  logic signed [19:0] new_x0;
-  logic signed [19:0] new_x1;
-  logic signed [19:0] new_p00;
-  logic signed [19:0] new_p01;
-  logic signed [19:0] new_p11;
-  logic signed [19:0] new_cross [6];
-  logic signed [19:0] scale_gain [6];
+  logic signed [19:0] new_x;
+  logic signed [19:0] scale_first;
+  logic signed [19:0] scale_second;
+  logic signed [19:0] side_gain [6];
 
   assign det_escape = pair_sum_q[TERM_LANE0[DET_TERM]] <= 41'sd0;
 
-  for (genvar g = 0; g < 6; g++) begin : g_scale_gain
-    assign scale_gain[g] = $signed(gain_row[g][SCALE_ROW]);
+  for (genvar g = 0; g < 6; g++) begin : g_side_gain
+    assign side_gain[g] = $signed(gain_row[g][SIDE_ROW]);
   end
 
-  trc_recip u_recip (
-    .clk         (clk),
-    .cfg_ry      (cfg_ry),
-    .cfg_rz      (cfg_rz),
-    .det         (pair_sum_q[TERM_LANE0[DET_TERM]]),
-    .s00         (view[RECIP_ROW][V_PP00]),
-    .s01         (view[RECIP_ROW][V_PP01]),
-    .s11         (view[RECIP_ROW][V_PP11]),
-    .si00        (si00),
-    .si01        (si01),
-    .si11        (si11),
-    .side_si00   (view[SIDE_ROW][V_SI00]),
-    .side_si01   (view[SIDE_ROW][V_SI01]),
-    .side_si11   (view[SIDE_ROW][V_SI11]),
-    .side_q_y    ($signed(quant_row[SIDE_ROW][7:0])),
-    .side_q_z    ($signed(quant_row[SIDE_ROW][19:12])),
-    .side_step_y (quant_row[SIDE_ROW][11:8]),
-    .side_step_z (quant_row[SIDE_ROW][23:20]),
-    .side_xp0    (view[SIDE_ROW][V_XP0]),
-    .side_xp1    (view[SIDE_ROW][V_XP1]),
-    .scale_si00  (view[SCALE_ROW][V_SI00]),
-    .scale_si01  (view[SCALE_ROW][V_SI01]),
-    .scale_si11  (view[SCALE_ROW][V_SI11]),
-    .scale_gain  (scale_gain),
-    .new_x0      (new_x0),
-    .new_x1      (new_x1),
-    .new_p00     (new_p00),
-    .new_p01     (new_p01),
-    .new_p11     (new_p11),
-    .new_cross   (new_cross)
+  trc_recip #(.SIDE_START(SIDE_START), .SCALE_START(SCALE_START)) u_recip (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .phase_next   (phase_next),
+    .cfg_ry       (cfg_ry),
+    .cfg_rz       (cfg_rz),
+    .det          (pair_sum_q[TERM_LANE0[DET_TERM]]),
+    .s00          (chain_sat[RECIP_ROW][V_P00]),
+    .s01          (chain_sat[RECIP_ROW][V_P01]),
+    .s11          (chain_sat[RECIP_ROW][V_P11]),
+    .si00         (si00),
+    .si01         (si01),
+    .si11         (si11),
+    .side_si00    (view[SIDE_ROW][V_SI00]),
+    .side_si01    (view[SIDE_ROW][V_SI01]),
+    .side_si11    (view[SIDE_ROW][V_SI11]),
+    .side_q_y     ($signed(quant_row[SIDE_ROW][7:0])),
+    .side_q_z     ($signed(quant_row[SIDE_ROW][19:12])),
+    .side_step_y  (quant_row[SIDE_ROW][11:8]),
+    .side_step_z  (quant_row[SIDE_ROW][23:20]),
+    .side_xp0     (chain_sat[SIDE_ROW][V_X0]),
+    .side_xp1     (chain_sat[SIDE_ROW][V_X1]),
+    .side_gain    (side_gain),
+    .new_x        (new_x),
+    .scale_first  (scale_first),
+    .scale_second (scale_second)
   );
 
   // ESCAPE DECISION
@@ -595,8 +933,8 @@ module trc_prop
       assign at_det[f]   = edge_into(r, f) == CYCLE_DET_READY;
     end
 
-    assign found = (at_coeff[phase_q] && step_escape) || (at_quant[phase_q] && quant_escape) ||
-                   (at_det[phase_q] && det_escape);
+    assign found = (|(at_coeff & phase_q) && step_escape) || (|(at_quant & phase_q) && quant_escape) ||
+                   (|(at_det & phase_q) && det_escape);
 
     if (r == 0) begin : g_first
       assign source = escape_q[r];
@@ -609,7 +947,7 @@ module trc_prop
         end
       end
     end else begin : g_next
-      assign source = (phase_q == PHASE_BITS'(II - 1)) ? escape_q[r-1] : escape_q[r];
+      assign source = phase_q[II-1] ? escape_q[r-1] : escape_q[r];
 
       always_ff @(posedge clk) begin
         escape_q[r] <= source || found;
@@ -632,7 +970,7 @@ module trc_prop
     if (!reset_n) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= valid_q[RECORD_ROW] && (phase_q == PHASE_BITS'(RECORD_PHASE));
+      record_valid <= valid_q[RECORD_ROW] && phase_q[RECORD_PHASE];
     end
   end
 
@@ -647,43 +985,61 @@ module trc_prop
   end
 
   // WRITE-BACK WORD
-  // An escaped cluster writes the initial state from its raw coordinates.
-  logic [56:0]        write_cluster;
-  logic               write_escape;
+  // Each field loads at its own edge once the previous cluster's word has been taken, straight
+  // from the array row, the scaling units or the side products.  An escaped cluster writes the
+  // initial state from its raw coordinates; x0 and x1 take it at LATE_EDGE instead of their result.
+  function automatic int field_edge(input int chain);
+    case (chain)
+      V_X0:    return SIDE_START + 6;
+      V_X1:    return SIDE_START + 9;
+      V_P00:   return SCALE_START + 2;
+      V_P01:   return SCALE_START + 3;
+      V_P11:   return SCALE_START + 4;
+      V_P02:   return SCALE_START + 5;
+      V_P12:   return SCALE_START + 6;
+      V_P03:   return SCALE_START + 2;
+      V_P13:   return SCALE_START + 3;
+      V_P04:   return SCALE_START + 4;
+      V_P14:   return SCALE_START + 5;
+      default: return (field_row(chain) == SIDE_ROW) ? LATE_EDGE : CYCLE_UPDATE_READY;
+    endcase
+  endfunction
+
   logic signed [19:0] updated [CHAINS];
   logic signed [19:0] initial_value [CHAINS];
-  logic [7:0]         write_hits;
+  logic [56:0]        late_cluster;
 
-  assign write_cluster = cluster_row[WRITE_ROW];
-  assign write_escape  = escape_q[WRITE_ROW];
-  assign write_hits    = write_escape ? 8'd1 : coeff_row[WRITE_ROW][20:13];
+  assign late_cluster = cluster_row[SIDE_ROW];
 
-  assign updated[V_X0]  = new_x0;
-  assign updated[V_X1]  = new_x1;
-  assign updated[V_X2]  = view[WRITE_ROW][V_XN2];
-  assign updated[V_X3]  = view[WRITE_ROW][V_XN3];
-  assign updated[V_X4]  = view[WRITE_ROW][V_XN4];
-  assign updated[V_P00] = new_p00;
-  assign updated[V_P01] = new_p01;
-  assign updated[V_P02] = new_cross[0];
-  assign updated[V_P03] = new_cross[2];
-  assign updated[V_P04] = new_cross[4];
-  assign updated[V_P11] = new_p11;
-  assign updated[V_P12] = new_cross[1];
-  assign updated[V_P13] = new_cross[3];
-  assign updated[V_P14] = new_cross[5];
-  assign updated[V_P22] = view[WRITE_ROW][V_PN22];
-  assign updated[V_P23] = view[WRITE_ROW][V_PN23];
-  assign updated[V_P24] = view[WRITE_ROW][V_PN24];
-  assign updated[V_P33] = view[WRITE_ROW][V_PN33];
-  assign updated[V_P34] = view[WRITE_ROW][V_PN34];
-  assign updated[V_P44] = view[WRITE_ROW][V_PN44];
+  for (genvar c = 0; c < CHAINS; c++) begin : g_field
+    localparam int EDGE = field_edge(c);
+    localparam int ROW = (EDGE - 1) / II;
+    localparam int PHASE = (EDGE - 1) % II;
+    localparam int LATE_PHASE = (LATE_EDGE - 1) % II;
+    logic               field_clk;
+    logic               take_q;
+    logic signed [19:0] field_q;
 
-  for (genvar c = 0; c < CHAINS; c++) begin : g_initial
+    if (EDGE < FIELD_FIRST || EDGE > CYCLE_UPDATE_READY) begin : g_window
+      $error("a write field loads outside the window of its cluster");
+    end
+
+    if (c == V_X0 || c == V_X1) begin : g_result
+      assign updated[c] = new_x;
+    end else if (c == V_P00 || c == V_P01 || c == V_P11 || c == V_P02 || c == V_P12) begin : g_first
+      assign updated[c] = scale_first;
+    end else if (c == V_P03 || c == V_P13 || c == V_P04 || c == V_P14) begin : g_second
+      assign updated[c] = scale_second;
+    end else if (field_row(c) >= 0) begin : g_array
+      assign updated[c] = chain_sat[ROW][c];
+    end else begin : g_missing
+      $error("a word value has no source");
+    end
+
     if (c == V_X0) begin : g_y
-      assign initial_value[c] = saturate20(48'($signed(write_cluster[19:0])) <<< 2);
+      assign initial_value[c] = saturate20(48'($signed(late_cluster[19:0])) <<< 2);
     end else if (c == V_X1) begin : g_z
-      assign initial_value[c] = saturate20(48'($signed(write_cluster[39:20])) <<< 2);
+      assign initial_value[c] = saturate20(48'($signed(late_cluster[39:20])) <<< 2);
     end else if (c == V_P00) begin : g_p00
       assign initial_value[c] = 20'sd1 <<< (5'(cfg_ry) + 5'd2);
     end else if (c == V_P11) begin : g_p11
@@ -698,16 +1054,69 @@ module trc_prop
       assign initial_value[c] = '0;
     end
 
-    always_ff @(posedge clk) begin
-      write_word[20*c +: 20] <= write_escape ? initial_value[c] : updated[c];
+    if (c == V_X0 || c == V_X1) begin : g_two_edges
+      logic late_q;
+
+      (* keep *) always_ff @(posedge clk) begin
+        take_q <= reset_n & phase_next[PHASE];
+        late_q <= reset_n & phase_next[LATE_PHASE];
+      end
+
+      trc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    ((take_q && !escape_q[ROW]) || (late_q && escape_q[SIDE_ROW])),
+        .scan_en   (scan_en),
+        .gated_clk (field_clk)
+      );
+
+      always_ff @(posedge field_clk) begin
+        field_q <= late_q ? initial_value[c] : updated[c];
+      end
+    end else begin : g_one_edge
+      (* keep *) always_ff @(posedge clk) begin
+        take_q <= reset_n & phase_next[PHASE];
+      end
+
+      trc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (take_q),
+        .scan_en   (scan_en),
+        .gated_clk (field_clk)
+      );
+
+      always_ff @(posedge field_clk) begin
+        field_q <= escape_q[ROW] ? initial_value[c] : updated[c];
+      end
     end
+
+    assign write_word[20*c +: 20] = field_q;
   end
 
-  always_ff @(posedge clk) begin
-    write_word[407:400] <= write_cluster[47:40];
-    write_word[415:408] <= write_hits;
-    write_track         <= write_cluster[56:48];
+  logic tail_clk;
+  logic tail_take_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    tail_take_q <= reset_n & phase_next[(LATE_EDGE - 1) % II];
   end
+
+  trc_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_take_q),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  logic [7:0] write_row_q;
+  logic [7:0] write_hits_q;
+
+  always_ff @(posedge tail_clk) begin
+    write_row_q  <= late_cluster[47:40];
+    write_hits_q <= escape_q[SIDE_ROW] ? 8'd1 : hits_row[SIDE_ROW];
+    write_track  <= late_cluster[56:48];
+  end
+
+  assign write_word[407:400] = write_row_q;
+  assign write_word[415:408] = write_hits_q;
 
   assign write_word[447:416] = '0;
 
@@ -715,7 +1124,7 @@ module trc_prop
     if (!reset_n) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= valid_q[WRITE_ROW] && (phase_q == PHASE_BITS'(WRITE_PHASE));
+      write_enable <= valid_q[WRITE_ROW] && phase_q[WRITE_PHASE];
     end
   end
 

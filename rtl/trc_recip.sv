@@ -1,8 +1,13 @@
 // Inverse of the innovation covariance, and the narrow updates beside the array.
 module trc_recip
   import trc_schedule_pkg::*;
-(
+#(
+  parameter int SIDE_START  = 0,   // cycle of the first narrow product
+  parameter int SCALE_START = 0    // cycle of the first covariance scaling
+) (
   input  logic               clk,
+  input  logic               reset_n,
+  input  logic [II-1:0]      phase_next,   // one-hot phase of the next cycle
   input  logic [3:0]         cfg_ry,
   input  logic [3:0]         cfg_rz,
 
@@ -15,7 +20,7 @@ module trc_recip
   output logic signed [19:0] si01,
   output logic signed [19:0] si11,
 
-  // POSITION UPDATE INPUTS, CYCLE_SIDE_START
+  // SIDE INPUTS, FROM SIDE_START TO SCALE_START+4
   input  logic signed [19:0] side_si00,
   input  logic signed [19:0] side_si01,
   input  logic signed [19:0] side_si11,
@@ -25,20 +30,12 @@ module trc_recip
   input  logic [3:0]         side_step_z,
   input  logic signed [19:0] side_xp0,
   input  logic signed [19:0] side_xp1,
+  input  logic signed [19:0] side_gain [6],    // k20, k21, k30, k31, k40, k41
 
-  // COVARIANCE UPDATE INPUTS, CYCLE_UPDATE_READY-2
-  input  logic signed [19:0] scale_si00,
-  input  logic signed [19:0] scale_si01,
-  input  logic signed [19:0] scale_si11,
-  input  logic signed [19:0] scale_gain [6],   // k20, k21, k30, k31, k40, k41
-
-  // RESULTS, CYCLE_UPDATE_READY-1
-  output logic signed [19:0] new_x0,
-  output logic signed [19:0] new_x1,
-  output logic signed [19:0] new_p00,
-  output logic signed [19:0] new_p01,
-  output logic signed [19:0] new_p11,
-  output logic signed [19:0] new_cross [6]     // p02, p12, p03, p13, p04, p14
+  // RESULTS
+  output logic signed [19:0] new_x,            // x0 in cycle SIDE_START+5, x1 in cycle SIDE_START+8
+  output logic signed [19:0] scale_first,      // p00, p01, p11, p02, p12 from cycle SCALE_START+1
+  output logic signed [19:0] scale_second      // p03, p13, p04, p14 from cycle SCALE_START+1
 );
 
   import trc_arith_pkg::*;
@@ -47,9 +44,22 @@ module trc_recip
     $error("trc_recip has five stages from the pair sum of det, RECIP_LATENCY must be 4");
   end
 
-  if (SIDE_UPDATE_LATENCY != 4) begin : g_side_latency
-    $error("trc_recip has three stages before the write register, SIDE_UPDATE_LATENCY must be 4");
+  // PHASE COPIES
+  // One copy of the one-hot phase for the side products and one for the scale units.
+  logic [II-1:0] side_phase_q;
+  logic [II-1:0] scale_phase_q;
+
+  (* keep *) always_ff @(posedge clk) begin
+    side_phase_q <= reset_n ? phase_next : '0;
   end
+
+  (* keep *) always_ff @(posedge clk) begin
+    scale_phase_q <= reset_n ? phase_next : '0;
+  end
+
+  function automatic int at(input int cycle);
+    return cycle % II;
+  endfunction
 
   // NORMALIZE
   // det is below 2^38 whenever it is positive; other values escape and are not used.
@@ -381,81 +391,95 @@ module trc_recip
   assign si01 = saturate20(48'($signed({product01_q, 10'd0}) >>> exponent3_q));
   assign si11 = saturate20(48'($signed({product11_q, 10'd0}) >>> exponent3_q));
 
-  // POSITION UPDATE: NARROW PRODUCTS
-  // x0 = xp0 + ry_hat - round((si00*ry_hat + si01*rz_hat) / 2^(18-ry)), with ry_hat = q_y << step_y.
-  logic signed [27:0] ay1_q;
-  logic signed [27:0] by1_q;
-  logic signed [27:0] az1_q;
-  logic signed [27:0] bz1_q;
-  logic signed [20:0] wy1_q;
-  logic signed [20:0] wz1_q;
-  logic [3:0]         step_y1_q;
-  logic [3:0]         step_z1_q;
-
-  always_ff @(posedge clk) begin
-    ay1_q     <= 28'(side_si00) * 28'(side_q_y);
-    by1_q     <= 28'(side_si01) * 28'(side_q_z);
-    az1_q     <= 28'(side_si01) * 28'(side_q_y);
-    bz1_q     <= 28'(side_si11) * 28'(side_q_z);
-    wy1_q     <= 21'(side_xp0) + (21'(side_q_y) <<< side_step_y);
-    wz1_q     <= 21'(side_xp1) + (21'(side_q_z) <<< side_step_z);
-    step_y1_q <= side_step_y;
-    step_z1_q <= side_step_z;
-  end
-
-  // POSITION UPDATE: ALIGN AND COMPRESS
-  // W - round(M / 2^s) equals floor((W*2^s + ~M + 2^(s-1)) / 2^s), and ~M = ~A + ~B + 1,
-  // so the constant 2^(s-1) + 1 fills the empty low bits of W*2^s.
+  // POSITION UPDATE
+  // x0 = xp0 + ry_hat - round((si00*ry_hat + si01*rz_hat) / 2^(18-ry)), with ry_hat = q_y << step_y,
+  // and x1 likewise.  One narrow multiplier takes the four products in turn, y then z.  With
+  // W = xp0 + ry_hat and s = 18-ry, the result is floor((W*2^s + 2^(s-1) - 1 - M) / 2^s), so the
+  // accumulator is preset to the first three terms and each shifted product is subtracted.
+  logic [II-1:0]      first_y;
+  logic [II-1:0]      first_z;
+  logic               symbol_y;
+  logic               use_y;
+  logic signed [19:0] side_inverse;
+  logic signed [19:0] operand_si1_q;
+  logic signed [7:0]  operand_q1_q;
+  logic [3:0]         operand_step1_q;
+  logic signed [27:0] product2_q;
+  logic [3:0]         step2_q;
+  logic signed [39:0] shifted3_q;
+  logic signed [20:0] offset_q;
+  logic signed [40:0] preset;
+  logic signed [40:0] total_q;
   logic [4:0]         shift_y;
   logic [4:0]         shift_z;
-  logic signed [42:0] w_y;
-  logic signed [42:0] w_z;
-  logic signed [42:0] a_y;
-  logic signed [42:0] a_z;
-  logic signed [42:0] b_y;
-  logic signed [42:0] b_z;
-  logic signed [42:0] sum_y2_q;
-  logic signed [42:0] sum_z2_q;
-  logic signed [42:0] carry_y2_q;
-  logic signed [42:0] carry_z2_q;
+  logic [4:0]         shift_w;
+  logic [4:0]         shift_out;
 
-  assign shift_y = 5'd18 - 5'(cfg_ry);
-  assign shift_z = 5'd18 - 5'(cfg_rz);
-  assign w_y     = (43'(wy1_q) <<< shift_y) | ((43'sd1 <<< (shift_y - 5'd1)) + 43'sd1);
-  assign w_z     = (43'(wz1_q) <<< shift_z) | ((43'sd1 <<< (shift_z - 5'd1)) + 43'sd1);
-  assign a_y     = ~(43'(ay1_q) <<< step_y1_q);
-  assign b_y     = ~(43'(by1_q) <<< step_z1_q);
-  assign a_z     = ~(43'(az1_q) <<< step_y1_q);
-  assign b_z     = ~(43'(bz1_q) <<< step_z1_q);
+  assign first_y  = II'(1) << at(SIDE_START);
+  assign first_z  = II'(1) << at(SIDE_START + 3);
+  assign symbol_y = |(side_phase_q & (first_y | first_z));
+  assign use_y    = side_phase_q[at(SIDE_START + 1)];
 
+  assign side_inverse = ({20{side_phase_q[at(SIDE_START)]}} & side_si00) |
+                        ({20{side_phase_q[at(SIDE_START + 1)] | side_phase_q[at(SIDE_START + 3)]}} & side_si01) |
+                        ({20{side_phase_q[at(SIDE_START + 4)]}} & side_si11);
+
+  // operand register
   always_ff @(posedge clk) begin
-    sum_y2_q   <= w_y ^ a_y ^ b_y;
-    carry_y2_q <= ((w_y & a_y) | (w_y & b_y) | (a_y & b_y)) <<< 1;
-    sum_z2_q   <= w_z ^ a_z ^ b_z;
-    carry_z2_q <= ((w_z & a_z) | (w_z & b_z) | (a_z & b_z)) <<< 1;
+    operand_si1_q   <= side_inverse;
+    operand_q1_q    <= symbol_y ? side_q_y : side_q_z;
+    operand_step1_q <= symbol_y ? side_step_y : side_step_z;
   end
 
-  // POSITION UPDATE: SUM AND SHIFT
-  logic signed [42:0] total_y3_q;
-  logic signed [42:0] total_z3_q;
-
+  // narrow product
   always_ff @(posedge clk) begin
-    total_y3_q <= sum_y2_q + carry_y2_q;
-    total_z3_q <= sum_z2_q + carry_z2_q;
+    product2_q <= 28'(operand_si1_q) * 28'(operand_q1_q);
+    step2_q    <= operand_step1_q;
   end
 
-  assign new_x0 = saturate20(48'(total_y3_q >>> shift_y));
-  assign new_x1 = saturate20(48'(total_z3_q >>> shift_z));
+  // alignment by the symbol step
+  always_ff @(posedge clk) begin
+    shifted3_q <= 40'(product2_q) <<< step2_q;
+  end
 
-  // COVARIANCE BLOCK OF Y AND Z
+  // W for y in cycle SIDE_START+1 and for z in cycle SIDE_START+4
+  always_ff @(posedge clk) begin
+    if (use_y) begin
+      offset_q <= 21'(side_xp0) + (21'(side_q_y) <<< side_step_y);
+    end else begin
+      offset_q <= 21'(side_xp1) + (21'(side_q_z) <<< side_step_z);
+    end
+  end
+
+  assign shift_y   = 5'd18 - 5'(cfg_ry);
+  assign shift_z   = 5'd18 - 5'(cfg_rz);
+  assign shift_w   = side_phase_q[at(SIDE_START + 2)] ? shift_y : shift_z;
+  assign shift_out = side_phase_q[at(SIDE_START + 5)] ? shift_y : shift_z;
+  assign preset    = (41'(offset_q) <<< shift_w) | ((41'sd1 <<< (shift_w - 5'd1)) - 41'sd1);
+
+  // accumulate: preset at SIDE_START+3 and +6, subtract at +4, +5, +7 and +8
+  always_ff @(posedge clk) begin
+    if (side_phase_q[at(SIDE_START + 2)] || side_phase_q[at(SIDE_START + 5)]) begin
+      total_q <= preset;
+    end else begin
+      total_q <= total_q - 41'(shifted3_q);
+    end
+  end
+
+  assign new_x = saturate20(48'(total_q >>> shift_out));
+
+  // COVARIANCE SCALING
   // R - round(si / 2^s) is floor((R*2^s + ~si + 2^(s-1)) / 2^s) for s > 0, and
-  // (R/2^-s + ~si + 1) * 2^-s otherwise; R*2^s is 2^(18-ry) in both cases.
+  // (R/2^-s + ~si + 1) * 2^-s otherwise; R*2^s is 2^(18-ry) in both cases.  The first unit
+  // takes p00, p01, p11, p02, p12 and the second p03, p13, p04, p14, one per cycle.
   logic signed [5:0]  shift_p00;
   logic signed [5:0]  shift_p01;
   logic signed [5:0]  shift_p11;
   logic signed [21:0] bias_p00;
   logic signed [21:0] bias_p01;
   logic signed [21:0] bias_p11;
+  logic signed [5:0]  shift_cross [6];
+  logic signed [21:0] bias_cross [6];
 
   assign shift_p00 = 6'sd16 - 6'(2 * cfg_ry);
   assign shift_p11 = 6'sd16 - 6'(2 * cfg_rz);
@@ -464,49 +488,64 @@ module trc_recip
   assign bias_p11  = (22'sd1 <<< (5'd18 - 5'(cfg_rz))) + round_bias(shift_p11, 1'b1);
   assign bias_p01  = round_bias(shift_p01, 1'b1);
 
-  trc_scale #(.INVERT(1'b1)) u_scale_p00 (
-    .clk    (clk),
-    .value  (scale_si00),
-    .bias   (bias_p00),
-    .shift  (shift_p00),
-    .result (new_p00)
-  );
-
-  trc_scale #(.INVERT(1'b1)) u_scale_p01 (
-    .clk    (clk),
-    .value  (scale_si01),
-    .bias   (bias_p01),
-    .shift  (shift_p01),
-    .result (new_p01)
-  );
-
-  trc_scale #(.INVERT(1'b1)) u_scale_p11 (
-    .clk    (clk),
-    .value  (scale_si11),
-    .bias   (bias_p11),
-    .shift  (shift_p11),
-    .result (new_p11)
-  );
-
-  // CROSS TERMS
   for (genvar g = 0; g < 6; g++) begin : g_cross
-    localparam int PARAMETER = 2 + g / 2;
-    logic [3:0]         variance_exp;
-    logic signed [5:0]  shift;
-    logic signed [21:0] bias;
-
-    assign variance_exp = (g % 2 == 0) ? cfg_ry : cfg_rz;
-    assign shift        = 6'(CROSS_SHIFT_BASE[PARAMETER-2]) - 6'(variance_exp);
-    assign bias         = round_bias(shift, 1'b0);
-
-    trc_scale #(.INVERT(1'b0)) u_scale (
-      .clk    (clk),
-      .value  (scale_gain[g]),
-      .bias   (bias),
-      .shift  (shift),
-      .result (new_cross[g])
-    );
+    assign shift_cross[g] = 6'(CROSS_SHIFT_BASE[g/2]) - 6'((g % 2 == 0) ? cfg_ry : cfg_rz);
+    assign bias_cross[g]  = round_bias(shift_cross[g], 1'b0);
   end
+
+  logic [4:0]         first_at;
+  logic [3:0]         second_at;
+  logic signed [19:0] first_value;
+  logic signed [19:0] second_value;
+  logic               first_invert;
+  logic signed [21:0] first_bias;
+  logic signed [21:0] second_bias;
+  logic signed [5:0]  first_shift;
+  logic signed [5:0]  second_shift;
+
+  for (genvar j = 0; j < 5; j++) begin : g_first_at
+    assign first_at[j] = scale_phase_q[at(SCALE_START + j)];
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_second_at
+    assign second_at[j] = scale_phase_q[at(SCALE_START + j)];
+  end
+
+  assign first_value  = ({20{first_at[0]}} & side_si00) | ({20{first_at[1]}} & side_si01) |
+                        ({20{first_at[2]}} & side_si11) | ({20{first_at[3]}} & side_gain[0]) |
+                        ({20{first_at[4]}} & side_gain[1]);
+  assign first_invert = |first_at[2:0];
+  assign first_bias   = ({22{first_at[0]}} & bias_p00) | ({22{first_at[1]}} & bias_p01) |
+                        ({22{first_at[2]}} & bias_p11) | ({22{first_at[3]}} & bias_cross[0]) |
+                        ({22{first_at[4]}} & bias_cross[1]);
+  assign first_shift  = ({6{first_at[0]}} & shift_p00) | ({6{first_at[1]}} & shift_p01) |
+                        ({6{first_at[2]}} & shift_p11) | ({6{first_at[3]}} & shift_cross[0]) |
+                        ({6{first_at[4]}} & shift_cross[1]);
+
+  assign second_value = ({20{second_at[0]}} & side_gain[2]) | ({20{second_at[1]}} & side_gain[3]) |
+                        ({20{second_at[2]}} & side_gain[4]) | ({20{second_at[3]}} & side_gain[5]);
+  assign second_bias  = ({22{second_at[0]}} & bias_cross[2]) | ({22{second_at[1]}} & bias_cross[3]) |
+                        ({22{second_at[2]}} & bias_cross[4]) | ({22{second_at[3]}} & bias_cross[5]);
+  assign second_shift = ({6{second_at[0]}} & shift_cross[2]) | ({6{second_at[1]}} & shift_cross[3]) |
+                        ({6{second_at[2]}} & shift_cross[4]) | ({6{second_at[3]}} & shift_cross[5]);
+
+  trc_scale u_scale_first (
+    .clk    (clk),
+    .value  (first_value),
+    .invert (first_invert),
+    .bias   (first_bias),
+    .shift  (first_shift),
+    .result (scale_first)
+  );
+
+  trc_scale u_scale_second (
+    .clk    (clk),
+    .value  (second_value),
+    .invert (1'b0),
+    .bias   (second_bias),
+    .shift  (second_shift),
+    .result (scale_second)
+  );
 
   // Rounding half for a right shift; a negated value needs one more when shifted left.
   function automatic logic signed [21:0] round_bias(input logic signed [5:0] shift, input logic negate);

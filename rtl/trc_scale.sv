@@ -1,9 +1,8 @@
 // Bias add, then a shift in either direction saturated to 20 bits.
-module trc_scale #(
-  parameter bit INVERT = 1'b0
-) (
+module trc_scale (
   input  logic               clk,
   input  logic signed [19:0] value,
+  input  logic               invert,
   input  logic signed [21:0] bias,
   input  logic signed [5:0]  shift,   // right shift, left when negative
   output logic signed [19:0] result   // combinational, one cycle after value
@@ -16,12 +15,8 @@ module trc_scale #(
   logic signed [5:0]  shift_q;
 
   always_ff @(posedge clk) begin
-    if (INVERT) begin
-      biased_q <= ~23'(value) + 23'(bias);
-    end else begin
-      biased_q <= 23'(value) + 23'(bias);
-    end
-    shift_q <= shift;
+    biased_q <= (invert ? ~23'(value) : 23'(value)) + 23'(bias);
+    shift_q  <= shift;
   end
 
   // SHIFT AND SATURATE
