@@ -43,23 +43,29 @@ if {$placed != $planned} {
 
 # PASS-THROUGH STATIONS
 # Each station's flops are held in a fence just inside its edge, across the corridor. The fence is
-# inclusive, so the port buffers that the flow adds later may sit in it too.
+# inclusive, so the port buffers that the flow adds later may sit in it too. Synthesis names the second
+# station's flops after pt_out, so a pass-through flop that is not in station 1 is taken for station 2.
 set dbu [$block getDbUnitsPerMicron]
-foreach {station pattern} {station1 {u_passthru/station1_q*} station2 {u_passthru/station2_q*}} {
+set groups {}
+foreach station {station1 station2} {
   set region [odb::dbRegion_create $block $station]
   $region setRegionType INCLUSIVE
   lassign [dict get $floorplan_fences $station] x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $station]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members != 288} {
-    utl::error FLW 932 "macros_top: $members flops for $station, 288 planned"
+  dict set groups $station [odb::dbGroup_create $region $station]
+}
+
+set members {station1 0 station2 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_passthru/* $name] || ![[$inst getMaster] isSequential]} continue
+  set station [expr {[string match *station1_q* $name] ? "station1" : "station2"}]
+  [dict get $groups $station] addInst $inst
+  dict incr members $station
+}
+dict for {station count} $members {
+  if {$count != 288} {
+    utl::error FLW 932 "macros_top: $count flops for $station, 288 planned"
   }
 }

@@ -49,12 +49,20 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn_top.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/scan_stitch_top.tcl
+# Every pin is placed in the floorplan, so the flow skips its placement without pins, and the chains are
+# stitched once the cells have their global places.
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch_top.tcl
 
 # CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts_top.tcl
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
+
+# REPORTS
+# The stock metrics reports take minutes a stage at this size.
+export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
