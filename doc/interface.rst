@@ -168,14 +168,14 @@ cluster, checks its track, and raises ``cl_ready`` for exactly one cycle, in the
 grid edge, when all of these hold:
 
 - the offered cluster has been seen for at least one cycle;
-- no earlier cluster of the same track is in flight, that is, its accept edge was at least 37
+- no earlier cluster of the same track is in flight, that is, its accept edge was at least 40
   cycles (the loop plus one) before this edge;
 - a record credit is free;
 - the hold bit is clear and neither reset is active in the core.
 
-Grid edges come every II cycles (7 at 8 lanes) from the release of the core reset. Two clusters
-of one track are therefore accepted at least 42 cycles apart at 8 lanes, and that spacing, seen
-at the port, bounds the loop from accept to write-back.
+Grid edges come every 8 cycles from the release of the core reset. Two clusters of one track are accepted
+at least 40 cycles apart, and that spacing, seen at the port, bounds the loop from accept to
+write-back (39 cycles).
 
 Compressed output
 -----------------

@@ -183,9 +183,13 @@ Static schedule
 The filter runs a static modulo schedule. A cluster is accepted only at a grid edge, one in every
 II cycles, and once accepted it never stalls, so the loop from accept to write-back has one fixed
 length. The return path sums the two products of a term from any two lanes issued in the same
-cycle, so slots are interchangeable and ``II = ceil(56 / LANES)``. ``scripts/trc_schedule.py``
-places every term, proves lane use, operand readiness and the loop, writes the schedule package
-``rtl/trc_schedule_pkg.sv``, and fails above 40 cycles.
+cycle, so slots are interchangeable and the lanes can serve one cluster every
+``ceil(56 / LANES)`` cycles. II is the smallest divisor of 40 at or above that figure, because the
+cluster finder keeps two clusters of one track 40 cycles apart: with a grid that divides 40, the
+next cluster of a track lands on a grid edge and is accepted without waiting.
+``scripts/trc_schedule.py`` places every term, proves lane use, operand readiness and the loop,
+writes the schedule package ``rtl/trc_schedule_pkg.sv``, and fails when the loop exceeds 40 cycles
+or is a multiple of II (a write-back would then meet a read).
 
 .. list-table:: Schedule by lane count (from ``scripts/trc_schedule.py --table``)
    :header-rows: 1
@@ -197,24 +201,25 @@ places every term, proves lane use, operand readiness and the loop, writes the s
    * - 6
      - 10
      - 90.0
-     - 37
+     - 40
    * - 7
      - 8
      - 112.5
-     - 33
+     - 42, fails
    * - 8
-     - 7
-     - 128.6
-     - 36
+     - 8
+     - 112.5
+     - 39
    * - 9
-     - 7
-     - 128.6
-     - 36
+     - 8
+     - 112.5
+     - 38
    * - 10
-     - 6
-     - 150.0
-     - 33
+     - 8
+     - 112.5
+     - 34
 
+Eight lanes is the smallest count that meets both the 112 M clusters/s goal and the 40-cycle loop.
 Cycle 0 is the accept edge. The table below is for 8 lanes.
 
 .. list-table::
@@ -230,26 +235,27 @@ Cycle 0 is the accept edge. The table below is for 8 lanes.
      - transport register at the compute band, state in the working set
    * - 3
      - row step coefficients and accumulator presets, prediction issue starts
-   * - 8
+   * - 9
      - S complete, residuals start
-   * - 10
-     - symbol values and reconstructed residuals
    * - 12
-     - det(S) complete, record to the encoder
-   * - 16
+     - symbol values and reconstructed residuals
+   * - 14
+     - det(S) complete
+   * - 15
+     - record to the encoder
+   * - 18
      - inverse of S
-   * - 33
-     - all updated values complete, write-back word to the track store
-   * - 34, 35
-     - transport register back, write register in the channel
    * - 36
+     - all updated values complete, write-back word to the track store
+   * - 37, 38
+     - transport register back, write register in the channel
+   * - 39
      - SRAM write
 
 An array term issued in cycle t is registered by the lane at edge t+1, multiplied in two stages,
-and added into its accumulator at edge t+4. The next cluster of the same track reads the store at
-its accept edge, so it is accepted no earlier than 37 cycles after the previous one. With II = 7
-that is the grid edge 42 cycles later, so at 8 lanes a track whose clusters come exactly 40 cycles
-apart loses two cycles. The loop itself is not lengthened.
+summed with its partner product at edge t+4, and shifted, rounded and added into its accumulator at
+edge t+5. The next cluster of the same track reads the store at its accept edge, so it is accepted
+no earlier than 40 cycles after the previous one, which is the next grid edge.
 
 Stream format
 -------------

@@ -29,4 +29,6 @@ lane-views: lane-final
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_slow
 	$(LANE_MAKE) run CORNERS=fast LANE_VIEWS=$(LANE_VIEWS) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_fast
+	$(LANE_MAKE) run CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' LANE_VIEWS=$(LANE_VIEWS) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_typical
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/trc_mac_lane.gds

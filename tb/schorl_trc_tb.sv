@@ -136,8 +136,10 @@ module schorl_trc_tb;
   longint cycle = 0;
   longint pcycle = 0;
 
+  string phase = "start";
+
   function automatic void fail(string why);
-    $display("BENCH FAIL %s: %s (clk cycle %0d, %0t)", test, why, cycle, $realtime);
+    $display("BENCH FAIL %s: %s, while %s (clk cycle %0d, %0t)", test, why, phase, cycle, $realtime);
     $finish;
   endfunction
 
@@ -201,6 +203,7 @@ module schorl_trc_tb;
   longint offer_id = 0;
   longint seen_offer_id = 0;
   longint offer_edge = 0;
+  longint accepted_offer_id = 0;
   bit     ready_prev = 1'b0;
   bit     latency_check = 1'b0;
   int     latency_max = 0;
@@ -281,6 +284,9 @@ module schorl_trc_tb;
       return;
 
     track = cl_data[8:0];
+    if (offer_id == accepted_offer_id)
+      fail("bench kept offering a cluster after its transfer");
+    accepted_offer_id = offer_id;
     if (accepts_barred)
       fail($sformatf("cluster of track %0d accepted while reset or hold should keep cl_ready low", track));
     if (offer_edge >= cycle)
@@ -423,37 +429,65 @@ module schorl_trc_tb;
   end
 
   // APB MASTER
-  bit apb_abort = 1'b0;
+  // One process drives the bus.  Tasks post a request to it and wait for the answer, which
+  // keeps the transfer in one place and lets several threads share the bus.
+  bit          apb_abort = 1'b0;
+  longint      apb_posted = 0;
+  longint      apb_served = 0;
+  bit          request_write = 1'b0;
+  logic [11:0] request_addr = '0;
+  logic [31:0] request_wdata = '0;
+  logic [31:0] answer_rdata = '0;
+  bit          answer_err = 1'b0;
+  bit          answer_aborted = 1'b0;
+
+  initial begin
+    longint done_before;
+    int waited;
+    forever begin
+      wait (apb_posted != apb_served);
+      answer_aborted = 1'b0;
+      @(negedge pclk);
+      done_before = apb_done_count;
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = request_write;
+      paddr = request_addr;
+      pwdata = request_wdata;
+      @(negedge pclk);
+      penable = 1'b1;
+      waited = 0;
+      while (apb_done_count == done_before) begin
+        @(negedge pclk);
+        if (apb_abort) begin
+          answer_aborted = 1'b1;
+          break;
+        end
+        waited++;
+        if (waited > APB_TIMEOUT)
+          fail($sformatf("APB %s of 0x%03x did not end in %0d pclk cycles", request_write ? "write" : "read", request_addr, APB_TIMEOUT));
+      end
+      psel = 1'b0;
+      penable = 1'b0;
+      answer_rdata = apb_rdata;
+      answer_err = apb_err;
+      apb_served = apb_posted;
+    end
+  end
 
   task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit err, output bit aborted);
-    longint done_before;
-    int waited;
-    aborted = 1'b0;
-    @(negedge pclk);
-    done_before = apb_done_count;
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = addr;
-    pwdata = wdata;
-    @(negedge pclk);
-    penable = 1'b1;
-    waited = 0;
-    while (apb_done_count == done_before) begin
-      @(negedge pclk);
-      if (apb_abort) begin
-        aborted = 1'b1;
-        break;
-      end
-      waited++;
-      if (waited > APB_TIMEOUT)
-        fail($sformatf("APB %s of 0x%03x did not end in %0d pclk cycles", write ? "write" : "read", addr, APB_TIMEOUT));
-    end
-    psel = 1'b0;
-    penable = 1'b0;
-    rdata = apb_rdata;
-    err = apb_err;
+    longint ticket;
+    wait (apb_posted == apb_served);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    apb_posted++;
+    ticket = apb_posted;
+    wait (apb_served == ticket);
+    rdata = answer_rdata;
+    err = answer_err;
+    aborted = answer_aborted;
   endtask
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 1'b0);
@@ -492,6 +526,7 @@ module schorl_trc_tb;
   endtask
 
   task automatic hold_and_drain();
+    phase = "holding and draining";
     apb_write(CTRL, 32'h1);
     repeat (2) @(negedge clk);
     accepts_barred = 1'b1;
@@ -653,7 +688,6 @@ module schorl_trc_tb;
 
   // CLUSTER SOURCE
   bit stop_offers = 1'b0;
-  bit offer_pending = 1'b0;     // the first cluster of a case is offered before the hold release
 
   // Offers one cluster and returns at the falling edge after its accept, with cl_valid still high.
   task automatic offer(input logic [63:0] entry, output bit stopped);
@@ -661,27 +695,20 @@ module schorl_trc_tb;
     longint waited;
     stopped = 1'b0;
     accepted_earlier = accept_count;
-    if (offer_pending) begin
-      if (!cl_valid || cl_data[57:0] !== entry[57:0])
-        fail("bench lost its pending offer");
-      offer_pending = 1'b0;
-    end else begin
-      offer_id++;
-      cl_data = {$urandom, $urandom, 6'($urandom), entry[57:0]};
-      cl_valid = 1'b1;
-    end
+    offer_id++;
+    cl_data = {$urandom, $urandom, 6'($urandom), entry[57:0]};
+    cl_valid = 1'b1;
     waited = 0;
     while (accept_count == accepted_earlier) begin
       @(negedge clk);
       if (stop_offers) begin
         cl_valid = 1'b0;
-        offer_pending = 1'b0;
         stopped = 1'b1;
         return;
       end
       waited++;
-      if (waited > 200000)
-        fail($sformatf("cluster of track %0d never accepted", entry[8:0]));
+      if (waited > 50000)
+        fail($sformatf("cluster of track %0d not accepted in 50000 cycles", entry[8:0]));
     end
   endtask
 
@@ -691,17 +718,15 @@ module schorl_trc_tb;
   endtask
 
   // Gap modes: 0 full rate, 1 random short gaps, 2 a sweep over the grid phases, 3 gaps around the idle limit.
-  task automatic drive(input logic [63:0] list [0:2047], input int first, input int last, input int gap_mode, output bit stopped);
+  task automatic drive(input bit prefix, input int first, input int last, input int gap_mode, output bit stopped);
     logic [63:0] entry;
     bit pair;
     pair = 1'b0;
     stopped = 1'b0;
     @(negedge clk);
     for (int i = first; i < last; i++) begin
-      entry = list[i + 1];
-      if (offer_pending)
-        ;
-      else if (entry[C_IDLE])
+      entry = prefix ? prefix_clusters[i + 1] : clusters[i + 1];
+      if (entry[C_IDLE])
         idle_input(150);
       else if (!pair) begin
         case (gap_mode)
@@ -722,6 +747,37 @@ module schorl_trc_tb;
       end
     end
     cl_valid = 1'b0;
+  endtask
+
+  // One process runs the source, so that its steps exist once in the compiled bench.
+  longint source_posted = 0;
+  longint source_served = 0;
+  bit     source_prefix = 1'b0;
+  int     source_first = 0;
+  int     source_last = 0;
+  int     source_gap = 0;
+  bit     source_stopped = 1'b0;
+
+  initial begin
+    forever begin
+      wait (source_posted != source_served);
+      drive(source_prefix, source_first, source_last, source_gap, source_stopped);
+      source_served = source_posted;
+    end
+  end
+
+  task automatic run_source(input bit prefix, input int first, input int last, input int gap_mode, output bit stopped);
+    longint ticket;
+    wait (source_posted == source_served);
+    phase = $sformatf("offering clusters %0d to %0d", first, last - 1);
+    source_prefix = prefix;
+    source_first = first;
+    source_last = last;
+    source_gap = gap_mode;
+    source_posted++;
+    ticket = source_posted;
+    wait (source_served == ticket);
+    stopped = source_stopped;
   endtask
 
   int poke_index = 0;
@@ -935,6 +991,30 @@ module schorl_trc_tb;
     states[coder] = state[23:0];
   endtask
 
+  // One process runs the decoder for the same reason.
+  longint decode_posted = 0;
+  longint decode_served = 0;
+  int     decode_limit = 1;
+  bit     decode_strict = 1'b0;
+
+  initial begin
+    forever begin
+      wait (decode_posted != decode_served);
+      decode_all(decode_limit, decode_strict);
+      decode_served = decode_posted;
+    end
+  end
+
+  task automatic decode_all(input int frame_limit, input bit strict);
+    longint ticket;
+    wait (decode_posted == decode_served);
+    decode_limit = frame_limit;
+    decode_strict = strict;
+    decode_posted++;
+    ticket = decode_posted;
+    wait (decode_served == ticket);
+  endtask
+
   task automatic compare_records(input logic [63:0] list [0:2047], input int first, input int count, input string what);
     if (decoded.size() != count)
       fail($sformatf("%s: %0d records decoded, %0d expected", what, decoded.size(), count));
@@ -946,11 +1026,12 @@ module schorl_trc_tb;
   // CASE COMPLETION
   task automatic wait_words(input int count, input string what);
     longint waited;
+    phase = $sformatf("waiting for %0d output words", count);
     waited = 0;
     while (got_words.size() < count) begin
       @(negedge clk);
       waited++;
-      if (waited > 400000)
+      if (waited > 50000)
         fail($sformatf("%s: %0d of %0d output words arrived", what, got_words.size(), count));
     end
   endtask
@@ -963,9 +1044,7 @@ module schorl_trc_tb;
     repeat (200) @(negedge clk);
     if (got_words.size() != int'(words[0]))
       fail($sformatf("%s: %0d output words, %0d expected", what, got_words.size(), words[0]));
-    decoded.delete();
-    decoded_frames = 0;
-    decode_words(0, got_words.size(), frame_limit, 1'b1);
+    decode_all(frame_limit, 1'b1);
     compare_records(records, 0, int'(records[0]), what);
     apb_read(CLUSTERS, value);
     if (value != epoch_accepts || value != records[0])
@@ -980,15 +1059,16 @@ module schorl_trc_tb;
   endfunction
 
   // Start of a case: the first cluster is offered at once and must wait for the hold release.
-  task automatic start_case(input bit tables, input logic [63:0] list [0:2047]);
+  task automatic start_case(input bit tables);
+    bit stopped;
     got_words.delete();
-    @(negedge clk);
-    offer_id++;
-    cl_data = {$urandom, $urandom, 6'($urandom), list[1][57:0]};
-    cl_valid = 1'b1;
-    offer_pending = 1'b1;
-    configure(tables);
-    release_hold();
+    fork
+      run_source(1'b0, 0, 1, 0, stopped);
+      begin
+        call(tables ? P_CONFIGURE_TABLES : P_CONFIGURE);
+        release_hold();
+      end
+    join
   endtask
 
   task automatic print_figures();
@@ -1010,6 +1090,51 @@ module schorl_trc_tb;
       fail("pass-through marker never arrived");
   endtask
 
+  // PROCEDURES
+  // The longer procedures also run in one process and are called through it.
+  localparam int P_CONFIGURE = 0;
+  localparam int P_CONFIGURE_TABLES = 1;
+  localparam int P_FINISH = 2;
+  localparam int P_STORE = 3;
+  localparam int P_RESET_VALUES = 4;
+  localparam int P_HOLD_FLUSH = 5;
+
+  longint step_posted = 0;
+  longint step_served = 0;
+  int     step_code = 0;
+  int     step_number = 0;
+  string  step_text = "";
+
+  initial begin
+    forever begin
+      wait (step_posted != step_served);
+      case (step_code)
+        P_CONFIGURE: configure(1'b0);
+        P_CONFIGURE_TABLES: configure(1'b1);
+        P_FINISH: finish_case(step_text, step_number);
+        P_STORE: check_store(step_number);
+        P_RESET_VALUES: check_reset_values();
+        default: begin
+          hold_and_drain();
+          flush_frame();
+        end
+      endcase
+      step_served = step_posted;
+    end
+  end
+
+  task automatic call(input int code, input int number = 0, input string text = "");
+    longint ticket;
+    wait (step_posted == step_served);
+    phase = $sformatf("running procedure %0d %s", code, text);
+    step_code = code;
+    step_number = number;
+    step_text = text;
+    step_posted++;
+    ticket = step_posted;
+    wait (step_served == ticket);
+  endtask
+
   // RUNS
   task automatic run_workload();
     bit stopped;
@@ -1019,16 +1144,16 @@ module schorl_trc_tb;
     load_case("workload");
     power_up();
     measure_passthrough();
-    start_case(1'b1, clusters);
+    start_case(1'b1);
     compare_mode = 1;
     bp_mode = 1;
     bp_percent = 85;
-    drive(clusters, 0, int'(clusters[0]), 0, stopped);
+    run_source(1'b0, 1, int'(clusters[0]), 0, stopped);
     first = 200;
     last = int'(clusters[0]) - 100;
     rate = real'(last - first) / ((accept_time[last] - accept_time[first]) / 1000.0);
     $display("FIGURE mclusters_per_s %0.1f", rate);
-    finish_case("workload", frame_setting());
+    call(P_FINISH, frame_setting(), "workload");
     print_figures();
   endtask
 
@@ -1036,13 +1161,13 @@ module schorl_trc_tb;
     bit stopped;
     load_case("roundtrip");
     power_up();
-    start_case(1'b1, clusters);
+    start_case(1'b1);
     compare_mode = 1;
     bp_mode = 1;
     bp_percent = 40;
-    drive(clusters, 0, int'(clusters[0]), 1, stopped);
-    finish_case("roundtrip", frame_setting());
-    check_store(512);
+    run_source(1'b0, 1, int'(clusters[0]), 1, stopped);
+    call(P_FINISH, frame_setting(), "roundtrip");
+    call(P_STORE, 512);
   endtask
 
   task automatic run_backpressure();
@@ -1051,12 +1176,12 @@ module schorl_trc_tb;
     longint during;
     load_case("workload");
     power_up();
-    start_case(1'b1, clusters);
+    start_case(1'b1);
     compare_mode = 1;
     bp_mode = 1;
     bp_percent = 50;
     fork
-      drive(clusters, 0, int'(clusters[0]), 0, stopped);
+      run_source(1'b0, 1, int'(clusters[0]), 0, stopped);
       begin
         for (int round = 0; round < 2; round++) begin
           repeat (1500) @(negedge clk);
@@ -1072,23 +1197,23 @@ module schorl_trc_tb;
         end
       end
     join
-    finish_case("backpressure", frame_setting());
+    call(P_FINISH, frame_setting(), "backpressure");
   endtask
 
   task automatic run_grid();
     bit stopped;
     load_case("grid");
     power_up();
-    start_case(1'b1, clusters);
+    start_case(1'b1);
     compare_mode = 1;
     bp_mode = 0;
     latency_check = 1'b1;
-    drive(clusters, 0, 60, 2, stopped);
+    run_source(1'b0, 1, 60, 2, stopped);
     latency_check = 1'b0;
 
     // hold set while clusters are offered: a granted cluster completes, then nothing moves
     fork
-      drive(clusters, 60, int'(clusters[0]), 0, stopped);
+      run_source(1'b0, 60, int'(clusters[0]), 0, stopped);
       begin
         for (int round = 0; round < 4; round++) begin
           repeat (20 + $urandom % 40) @(negedge clk);
@@ -1102,7 +1227,7 @@ module schorl_trc_tb;
       end
     join
     $display("longest wait from offer to accept %0d cycles", latency_max);
-    finish_case("grid", frame_setting());
+    call(P_FINISH, frame_setting(), "grid");
     print_figures();
   endtask
 
@@ -1112,7 +1237,7 @@ module schorl_trc_tb;
     int entry;
     load_case("tables");
     power_up();
-    start_case(1'b1, clusters);
+    start_case(1'b1);
     apb_write(CTRL, 32'h1);
     accepts_barred = 1'b1;
     for (int probe = 0; probe < 8; probe++) begin
@@ -1124,8 +1249,8 @@ module schorl_trc_tb;
     compare_mode = 1;
     bp_mode = 1;
     bp_percent = 60;
-    drive(clusters, 0, int'(clusters[0]), 1, stopped);
-    finish_case("tables", frame_setting());
+    run_source(1'b0, 1, int'(clusters[0]), 1, stopped);
+    call(P_FINISH, frame_setting(), "tables");
 
     // the refused writes left the shadow copy as loaded
     for (entry = 0; entry < 256; entry++) begin
@@ -1139,20 +1264,18 @@ module schorl_trc_tb;
     longint waited;
     load_case("idle");
     power_up();
-    start_case(1'b1, clusters);
+    start_case(1'b1);
     compare_mode = 0;
     bp_mode = 1;
     bp_percent = 80;
-    drive(clusters, 0, int'(clusters[0]), 3, stopped);
+    run_source(1'b0, 1, int'(clusters[0]), 3, stopped);
 
     // the idle limit closes the last frame without a flush
     waited = 0;
     forever begin
       repeat (20) @(negedge clk);
       waited += 20;
-      decoded.delete();
-      decoded_frames = 0;
-      decode_words(0, got_words.size(), frame_setting(), 1'b0);
+      decode_all(frame_setting(), 1'b0);
       if (decoded.size() == int'(records[0]))
         break;
       if (waited > int'(setup[5][23:8]) + 2000)
@@ -1162,12 +1285,9 @@ module schorl_trc_tb;
     $display("idle limit closed the stream into %0d frames", decoded_frames);
 
     // a flush with no open frame sends nothing
-    hold_and_drain();
-    flush_frame();
+    call(P_HOLD_FLUSH);
     repeat (300) @(negedge clk);
-    decoded.delete();
-    decoded_frames = 0;
-    decode_words(0, got_words.size(), frame_setting(), 1'b1);
+    decode_all(frame_setting(), 1'b1);
     compare_records(records, 0, int'(records[0]), "idle after an empty flush");
     apb_expect(FRAMES, 32'(decoded_frames), "FRAMES after an empty flush");
   endtask
@@ -1213,9 +1333,9 @@ module schorl_trc_tb;
     load_case("store");
     power_up();
     got_words.delete();
-    check_reset_values();
+    call(P_RESET_VALUES);
     register_map();
-    configure(1'b1);
+    call(P_CONFIGURE_TABLES);
     release_hold();
     compare_mode = 1;
     bp_mode = 1;
@@ -1224,7 +1344,7 @@ module schorl_trc_tb;
     // track-store access under traffic ends with pslverr and changes nothing
     background_done = 1'b0;
     fork
-      drive(clusters, 0, 70, 1, stopped);
+      run_source(1'b0, 0, 70, 1, stopped);
       begin
         for (int attempt = 0; attempt < 6; attempt++) begin
           apb_write(TS_ADDR, 32'(clusters[1 + attempt][8:0]));
@@ -1239,9 +1359,9 @@ module schorl_trc_tb;
     join
     if (!background_done)
       fail("background APB thread did not finish");
-    drive(clusters, 70, int'(clusters[0]), 1, stopped);
-    finish_case("store", frame_setting());
-    check_store(512);
+    run_source(1'b0, 70, int'(clusters[0]), 1, stopped);
+    call(P_FINISH, frame_setting(), "store");
+    call(P_STORE, 512);
 
     // read back what APB wrote on a track that the filter never used
     for (int column = 0; column < 7; column++) begin
@@ -1287,7 +1407,7 @@ module schorl_trc_tb;
     stop_offers = 1'b0;
     stopped = 1'b0;
     fork
-      drive(prefix_clusters, 0, int'(prefix_clusters[0]), 0, stopped);
+      run_source(1'b1, 0, int'(prefix_clusters[0]), 0, stopped);
       begin
         wait (epoch_accepts >= 120);
         repeat ($urandom % 7) @(negedge clk);
@@ -1308,9 +1428,7 @@ module schorl_trc_tb;
     repeat (8) @(negedge pclk);
 
     // words before the reset are a prefix of the model's stream
-    decoded.delete();
-    decoded_frames = 0;
-    decode_words(0, got_words.size(), 32, 1'b0);
+    decode_all(32, 1'b0);
     if (decoded.size() > accepted_before)
       fail("more records before the reset than accepted clusters");
     for (int r = 0; r < decoded.size(); r++)
@@ -1329,7 +1447,7 @@ module schorl_trc_tb;
     bp_mode = 1;
     bp_percent = 70;
     fork
-      drive(clusters, 0, int'(clusters[0]), 0, stopped);
+      run_source(1'b0, 1, int'(clusters[0]), 0, stopped);
       begin
         for (int round = 0; round < 3; round++) begin
           wait (epoch_accepts >= 40 + 60 * round);
@@ -1348,6 +1466,7 @@ module schorl_trc_tb;
 
   // Both APB and core outcomes of a reset that meets a transfer in each of its cycles.
   task automatic reset_sweep(input bit core, input bit apb);
+    phase = "sweeping resets over APB transfers";
     logic [31:0] value;
     logic [31:0] table_before;
     logic [31:0] table_after;
@@ -1450,16 +1569,16 @@ module schorl_trc_tb;
       load_prefix("reset_a");
       load_case("reset_b");
       got_words.delete();
-      configure(1'b1);
+      call(P_CONFIGURE_TABLES);
       release_hold();
       reset_in_traffic(apb);
 
       // after a core reset the next case decodes against a fresh model
-      start_case(1'b0, clusters);
+      start_case(1'b0);
       compare_mode = 1;
-      drive(clusters, 0, int'(clusters[0]), 1, stopped);
-      finish_case("after the reset", frame_setting());
-      check_store(12);
+      run_source(1'b0, 1, int'(clusters[0]), 1, stopped);
+      call(P_FINISH, frame_setting(), "after the reset");
+      call(P_STORE, 12);
 
       // a long core reset ends every access with pslverr
       fork
@@ -1473,19 +1592,19 @@ module schorl_trc_tb;
       repeat (6) @(negedge pclk);
     end else begin
       load_case("reset_a");
-      start_case(1'b1, clusters);
+      start_case(1'b1);
       apb_reset_in_traffic();
-      finish_case("through the APB resets", frame_setting());
+      call(P_FINISH, frame_setting(), "through the APB resets");
     end
 
     reset_sweep(core, apb);
 
     // the block works after the sweep
     if (core) begin
-      start_case(1'b0, clusters);
+      start_case(1'b0);
       compare_mode = 1;
-      drive(clusters, 0, int'(clusters[0]), 0, stopped);
-      finish_case("after the reset sweep", frame_setting());
+      run_source(1'b0, 1, int'(clusters[0]), 0, stopped);
+      call(P_FINISH, frame_setting(), "after the reset sweep");
     end
   endtask
 
@@ -1498,6 +1617,8 @@ module schorl_trc_tb;
   end
 
   // MAIN
+  int reset_kind = 0;
+
   initial begin
     #1;
     load_tables();
@@ -1510,11 +1631,13 @@ module schorl_trc_tb;
       "idle":         run_idle();
       "apb_store":    run_apb_store();
       "passthrough":  run_passthrough();
-      "reset_core":   run_reset(1'b1, 1'b0, 1'b0);
-      "reset_apb":    run_reset(1'b0, 1'b1, 1'b0);
-      "reset_both":   run_reset(1'b1, 1'b1, 1'b1);
+      "reset_core":   reset_kind = 1;
+      "reset_apb":    reset_kind = 2;
+      "reset_both":   reset_kind = 3;
       default:        fail("unknown test");
     endcase
+    if (reset_kind != 0)
+      run_reset(reset_kind != 2, reset_kind != 1, reset_kind == 3);
     repeat (10) @(negedge clk);
     $display("BENCH PASS");
     $finish;
