@@ -58,7 +58,7 @@ module trc_prop
   localparam int STAGE_B = RETURN_LATENCY - 1;   // issue offset of the accumulate
 
   localparam int QUANT_ROW   = CYCLE_QUANT_START / II;
-  localparam int RECIP_READ  = CYCLE_DET_READY + RECIP_LATENCY - 2;
+  localparam int RECIP_READ  = CYCLE_DET_READY;
   localparam int RECIP_ROW   = RECIP_READ / II;
   localparam int RECORD_ROW  = (CYCLE_RECORD_READY - 1) / II;
   localparam int RECORD_PHASE = (CYCLE_RECORD_READY - 1) % II;
@@ -320,6 +320,13 @@ module trc_prop
     return mask;
   endfunction
 
+  // The reciprocal unit registers s00, s01 and s11 in cycle RECIP_READ, which is early enough
+  // for its split multiply and late enough only while the last prediction term lands before it.
+  if (chain_last_landing(V_P00) > RECIP_READ || chain_last_landing(V_P01) > RECIP_READ ||
+      chain_last_landing(V_P11) > RECIP_READ) begin : g_recip_read
+    $error("the reciprocal unit reads s00, s01 and s11 before their last term lands");
+  end
+
   if (landings_split()) begin : g_split
     $error("every term of one accumulated value must land in one row");
   end
@@ -501,6 +508,7 @@ module trc_prop
         // A row that shares another row's gate and takes a single source needs no phase copy.
         /* verilator lint_off UNUSEDSIGNAL */
         logic [II-1:0]           select_q;
+        logic [II-1:0]           select_high_q;   // copy for bits 12 and up
         /* verilator lint_on UNUSEDSIGNAL */
 
         for (genvar f = 0; f < II; f++) begin : g_phase
@@ -525,6 +533,14 @@ module trc_prop
           end else begin : g_fixed
             assign select_q[f] = 1'b0;
           end
+
+          if (MASK[f] && SOURCES > 1) begin : g_high
+            (* keep *) always_ff @(posedge clk) begin
+              select_high_q[f] <= reset_n & phase_next[f];
+            end
+          end else begin : g_no_high
+            assign select_high_q[f] = 1'b0;
+          end
         end
 
         if (SOURCES == 1) begin : g_single
@@ -541,7 +557,9 @@ module trc_prop
             next = '0;
             for (int f = 0; f < II; f++) begin
               if (MASK[f]) begin
-                next = next | ({WIDTH{select_q[f]}} & by_phase[f]);
+                for (int b = 0; b < WIDTH; b++) begin
+                  next[b] = next[b] | ((b < 12 ? select_q[f] : select_high_q[f]) & by_phase[f][b]);
+                end
               end
             end
           end
@@ -687,17 +705,24 @@ module trc_prop
   end
 
   // RETURN PATH: PAIR SUM
-  // A term's products come from its first lane and the lane of its second product.
+  // A term's products come from its first lane and the lane of its second product.  Each
+  // select is registered one-hot per phase and kept in one copy per 14-bit group of the sum,
+  // so no select flop drives more than about 16 gates.
+  localparam int PAIR_GROUP = 14;
+  localparam int PAIR_COPIES = (41 + PAIR_GROUP - 1) / PAIR_GROUP;
+
   logic signed [40:0] pair_sum_q [LANES];
 
   for (genvar s = 0; s < LANES; s++) begin : g_pair
     localparam logic [II-1:0] MASK = stage_mask(s, STAGE_A);
-    logic [II-1:0]      select_q;
-    logic signed [40:0] second_by_phase [II];
-    logic signed [40:0] bias_by_phase [II];
-    logic signed [40:0] first;
-    logic signed [40:0] second;
-    logic signed [40:0] bias;
+    localparam logic [II-1:0] NEGATE = negate_mask(s);
+    logic [II-1:0]          select_q [PAIR_COPIES];
+    logic [PAIR_COPIES-1:0] negate_q;
+    logic signed [40:0]     second_by_phase [II];
+    logic signed [40:0]     bias_by_phase [II];
+    logic signed [40:0]     first;
+    logic signed [40:0]     second;
+    logic signed [40:0]     bias;
 
     for (genvar f = 0; f < II; f++) begin : g_phase
       localparam int TERM = slot_term(s, f, STAGE_A);
@@ -714,30 +739,40 @@ module trc_prop
         assign bias_by_phase[f]   = '0;
       end
 
-      if (MASK[f]) begin : g_select
-        (* keep *) always_ff @(posedge clk) begin
-          select_q[f] <= reset_n & phase_next[f];
+      for (genvar g = 0; g < PAIR_COPIES; g++) begin : g_copy
+        if (MASK[f]) begin : g_select
+          (* keep *) always_ff @(posedge clk) begin
+            select_q[g][f] <= reset_n & phase_next[f];
+          end
+        end else begin : g_fixed
+          assign select_q[g][f] = 1'b0;
         end
-      end else begin : g_fixed
-        assign select_q[f] = 1'b0;
+      end
+    end
+
+    for (genvar g = 0; g < PAIR_COPIES; g++) begin : g_negate
+      if (NEGATE != '0) begin : g_used
+        (* keep *) always_ff @(posedge clk) begin
+          negate_q[g] <= reset_n & |(phase_next & NEGATE);
+        end
+      end else begin : g_unused
+        assign negate_q[g] = 1'b0;
       end
     end
 
     always_comb begin
       second = '0;
       bias   = '0;
-      for (int f = 0; f < II; f++) begin
-        if (MASK[f]) begin
-          second = second | ({41{select_q[f]}} & second_by_phase[f]);
-          bias   = bias | ({41{select_q[f]}} & bias_by_phase[f]);
+      first  = '0;
+      for (int b = 0; b < 41; b++) begin
+        for (int f = 0; f < II; f++) begin
+          if (MASK[f]) begin
+            second[b] = second[b] | (select_q[b / PAIR_GROUP][f] & second_by_phase[f][b]);
+            bias[b]   = bias[b] | (select_q[b / PAIR_GROUP][f] & bias_by_phase[f][b]);
+          end
         end
+        first[b] = negate_q[b / PAIR_GROUP] ^ lane_product[s][(b < 40) ? b : 39];
       end
-    end
-
-    if (negate_mask(s) != '0) begin : g_negate
-      assign first = (|(select_q & negate_mask(s))) ? ~41'(lane_product[s]) : 41'(lane_product[s]);
-    end else begin : g_plain
-      assign first = 41'(lane_product[s]);
     end
 
     always_ff @(posedge clk) begin
@@ -748,37 +783,34 @@ module trc_prop
   // RETURN PATH: SHIFT AND ACCUMULATE
   // A term beyond 23 bits saturates the 24-bit sum: with a 20-bit preset that gives the same
   // 20-bit result, and only prediction terms share a destination, which stay below 2^20
-  // whenever the cluster is coded.
+  // whenever the cluster is coded.  The shift and the target selects are registered per
+  // source, one copy for each group of the bits they steer.
+  localparam int SHIFT_GROUP = 14;
+  localparam int SHIFT_COPIES = (41 + SHIFT_GROUP - 1) / SHIFT_GROUP;
+  localparam int TARGET_GROUP = 12;
+  localparam int TARGET_COPIES = 24 / TARGET_GROUP;
+
   for (genvar s = 0; s < LANES; s++) begin : g_accumulate
-    localparam logic [II-1:0] MASK = stage_mask(s, STAGE_B);
-    logic [II-1:0]      select_q;
     logic signed [40:0] shifted;
     logic signed [23:0] acc;
     logic               overflow;
-
-    for (genvar f = 0; f < II; f++) begin : g_phase
-      if (MASK[f]) begin : g_select
-        (* keep *) always_ff @(posedge clk) begin
-          select_q[f] <= reset_n & phase_next[f];
-        end
-      end else begin : g_fixed
-        assign select_q[f] = 1'b0;
-      end
-    end
-
+    logic [15:0]        shift_q [SHIFT_COPIES];
     logic signed [40:0] shifted_by [16];
-    logic signed [40:0] shifted_part [16];
-    logic signed [23:0] acc_part [ROWS][CHAINS];
+    logic [ROWS*CHAINS-1:0] target_q [TARGET_COPIES];
 
     for (genvar shift = 0; shift < 16; shift++) begin : g_shift
       localparam logic [II-1:0] SHIFT_MASK = shift_mask(s, shift);
 
       assign shifted_by[shift] = pair_sum_q[s] >>> shift;
 
-      if (SHIFT_MASK != '0) begin : g_used
-        assign shifted_part[shift] = {41{|(select_q & SHIFT_MASK)}} & shifted_by[shift];
-      end else begin : g_unused
-        assign shifted_part[shift] = '0;
+      for (genvar g = 0; g < SHIFT_COPIES; g++) begin : g_copy
+        if (SHIFT_MASK != '0) begin : g_used
+          (* keep *) always_ff @(posedge clk) begin
+            shift_q[g][shift] <= reset_n & |(phase_next & SHIFT_MASK);
+          end
+        end else begin : g_unused
+          assign shift_q[g][shift] = 1'b0;
+        end
       end
     end
 
@@ -786,26 +818,34 @@ module trc_prop
       for (genvar c = 0; c < CHAINS; c++) begin : g_target
         localparam logic [II-1:0] TARGET_MASK = target_mask(s, c, row);
 
-        if (TARGET_MASK != '0) begin : g_used
-          assign acc_part[row][c] = {24{|(select_q & TARGET_MASK)}} & chain_q[row][c];
-        end else begin : g_unused
-          assign acc_part[row][c] = '0;
+        for (genvar g = 0; g < TARGET_COPIES; g++) begin : g_copy
+          if (TARGET_MASK != '0) begin : g_used
+            (* keep *) always_ff @(posedge clk) begin
+              target_q[g][row*CHAINS+c] <= reset_n & |(phase_next & TARGET_MASK);
+            end
+          end else begin : g_unused
+            assign target_q[g][row*CHAINS+c] = 1'b0;
+          end
         end
       end
     end
 
     always_comb begin
       shifted = '0;
-      for (int shift = 0; shift < 16; shift++) begin
-        shifted = shifted | shifted_part[shift];
+      for (int b = 0; b < 41; b++) begin
+        for (int shift = 0; shift < 16; shift++) begin
+          shifted[b] = shifted[b] | (shift_q[b / SHIFT_GROUP][shift] & shifted_by[shift][b]);
+        end
       end
     end
 
     always_comb begin
       acc = '0;
-      for (int row = 0; row < ROWS; row++) begin
-        for (int c = 0; c < CHAINS; c++) begin
-          acc = acc | acc_part[row][c];
+      for (int b = 0; b < 24; b++) begin
+        for (int row = 0; row < ROWS; row++) begin
+          for (int c = 0; c < CHAINS; c++) begin
+            acc[b] = acc[b] | (target_q[b / TARGET_GROUP][row*CHAINS+c] & chain_q[row][c][b]);
+          end
         end
       end
     end
@@ -849,30 +889,40 @@ module trc_prop
 
   logic signed [23:0] rounded_y2_q;
   logic signed [23:0] rounded_z2_q;
-  logic [3:0]         step_y2_q;
-  logic [3:0]         step_z2_q;
+  logic [3:0]         step_y2_q [2];
+  logic [3:0]         step_z2_q [2];
   logic               escape2_q;
 
   always_ff @(posedge clk) begin
     rounded_y2_q <= 24'(residual_y1_q) + ((step_y1_q != 4'd0) ? 24'sd1 <<< (step_y1_q - 4'd1) : 24'sd0);
     rounded_z2_q <= 24'(residual_z1_q) + ((step_z1_q != 4'd0) ? 24'sd1 <<< (step_z1_q - 4'd1) : 24'sd0);
-    step_y2_q    <= step_y1_q;
-    step_z2_q    <= step_z1_q;
     escape2_q    <= escape1_q;
   end
 
-  logic signed [23:0] symbol_y;
-  logic signed [23:0] symbol_z;
+  // one step copy for the symbol shift and one for the escape test and the stored step
+  for (genvar g = 0; g < 2; g++) begin : g_step
+    (* keep *) always_ff @(posedge clk) begin
+      step_y2_q[g] <= step_y1_q;
+      step_z2_q[g] <= step_z1_q;
+    end
+  end
+
+  logic signed [7:0]  symbol_y;
+  logic signed [7:0]  symbol_z;
+  logic signed [23:0] range_y;
+  logic signed [23:0] range_z;
   logic               quant_escape;
 
-  assign symbol_y     = rounded_y2_q >>> step_y2_q;
-  assign symbol_z     = rounded_z2_q >>> step_z2_q;
+  assign symbol_y     = 8'(rounded_y2_q >>> step_y2_q[0]);
+  assign symbol_z     = 8'(rounded_z2_q >>> step_z2_q[0]);
+  assign range_y      = rounded_y2_q >>> step_y2_q[1];
+  assign range_z      = rounded_z2_q >>> step_z2_q[1];
   assign q_y          = symbol_y[7:0];
   assign q_z          = symbol_z[7:0];
-  assign step_y3      = step_y2_q;
-  assign step_z3      = step_z2_q;
-  assign quant_escape = escape2_q || (symbol_y > 24'sd127) || (symbol_y < -24'sd127) ||
-                        (symbol_z > 24'sd127) || (symbol_z < -24'sd127);
+  assign step_y3      = step_y2_q[1];
+  assign step_z3      = step_z2_q[1];
+  assign quant_escape = escape2_q || (range_y > 24'sd127) || (range_y < -24'sd127) ||
+                        (range_z > 24'sd127) || (range_z < -24'sd127);
 
   // RECIPROCAL, SIDE PRODUCTS AND SCALING
   localparam int DET_TERM = value_term(V_DET);
@@ -1073,6 +1123,17 @@ module trc_prop
         field_q <= late_q ? initial_value[c] : updated[c];
       end
     end else begin : g_one_edge
+      // A local copy of the escape bit, taken a cycle early, keeps the row's escape flop off every field.
+      logic escape_copy_q;
+
+      if (EDGE - 2 < CYCLE_DET_READY) begin : g_escape_final
+        $error("a write field copies the escape bit before it is final");
+      end
+
+      (* keep *) always_ff @(posedge clk) begin
+        escape_copy_q <= escape_q[(EDGE - 2) / II];
+      end
+
       (* keep *) always_ff @(posedge clk) begin
         take_q <= reset_n & phase_next[PHASE];
       end
@@ -1085,7 +1146,7 @@ module trc_prop
       );
 
       always_ff @(posedge field_clk) begin
-        field_q <= escape_q[ROW] ? initial_value[c] : updated[c];
+        field_q <= escape_copy_q ? initial_value[c] : updated[c];
       end
     end
 

@@ -13,7 +13,7 @@ module trc_recip
 
   // INVERSE
   input  logic signed [40:0] det,          // cycle CYCLE_DET_READY-1
-  input  logic signed [19:0] s00,          // cycle CYCLE_DET_READY+2
+  input  logic signed [19:0] s00,          // cycle CYCLE_DET_READY
   input  logic signed [19:0] s01,
   input  logic signed [19:0] s11,
   output logic signed [19:0] si00,         // cycle CYCLE_SI_READY-1
@@ -45,16 +45,24 @@ module trc_recip
   end
 
   // PHASE COPIES
-  // One copy of the one-hot phase for the side products and one for the scale units.
+  // Copies of the one-hot phase for the side products, the position offset and the four
+  // select groups of the scale units, so that no phase flop drives far.
   logic [II-1:0] side_phase_q;
-  logic [II-1:0] scale_phase_q;
+  logic [II-1:0] offset_phase_q;
+  logic [II-1:0] scale_phase_q [4];   // first value, first bias and shift, second value, second bias and shift
 
   (* keep *) always_ff @(posedge clk) begin
     side_phase_q <= reset_n ? phase_next : '0;
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    scale_phase_q <= reset_n ? phase_next : '0;
+    offset_phase_q <= reset_n ? phase_next : '0;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_scale_phase
+    (* keep *) always_ff @(posedge clk) begin
+      scale_phase_q[g] <= reset_n ? phase_next : '0;
+    end
   end
 
   function automatic int at(input int cycle);
@@ -62,41 +70,53 @@ module trc_recip
   endfunction
 
   // NORMALIZE
-  // det is below 2^38 whenever it is positive; other values escape and are not used.
+  // det is below 2^38 whenever it is positive; other values escape and are not used.  The
+  // leading one is found by a log-depth suffix OR, so the exponent and the eight bits below
+  // the leading one, which index the table, come out of one stage.
+  logic [37:0] above [7];
+  logic [37:0] leading;
+  logic [7:0]  index;
   logic [5:0]  exponent;
-  logic [5:0]  exponent0_q;
-  logic [37:0] det0_q;
+  logic [7:0]  index1_q;
+  logic [5:0]  exponent1_q;
 
   always_comb begin
-    exponent = '0;
-    for (int b = 0; b < 38; b++) begin
-      if (det[b]) begin
-        exponent = 6'(b);
+    above[0] = det[37:0];
+    for (int k = 0; k < 6; k++) begin
+      above[k+1] = above[k];
+      for (int b = 0; b + (1 << k) < 38; b++) begin
+        above[k+1][b] = above[k][b] | above[k][b + (1 << k)];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    exponent0_q <= exponent;
-    det0_q      <= det[37:0];
+  always_comb begin
+    for (int b = 0; b < 38; b++) begin
+      leading[b] = det[b] && (b == 37 || !above[6][(b + 1) % 38]);
+    end
   end
 
-  // The leading one moves to bit 37, and the eight bits below it index the table.
-  logic [7:0]  index;
-  logic [7:0]  index1_q;
-  logic [5:0]  exponent1_q;
-
-  assign index = 8'((det0_q << (6'd37 - exponent0_q)) >> 29);
+  always_comb begin
+    index    = '0;
+    exponent = '0;
+    for (int b = 0; b < 38; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (b - 8 + i >= 0) begin
+          index[i] = index[i] | (leading[b] & det[(b - 8 + i + 38) % 38]);
+        end
+      end
+      exponent = exponent | ({6{leading[b]}} & 6'(b));
+    end
+  end
 
   always_ff @(posedge clk) begin
     index1_q    <= index;
-    exponent1_q <= exponent0_q;
+    exponent1_q <= exponent;
   end
 
   // RECIPROCAL TABLE
   // Entry i is round(2^18 / (256 + i)), from 513 to 1024.
   logic [10:0] mantissa;
-  logic [10:0] mantissa2_q;
   logic [5:0]  exponent2_q;
 
   always_comb begin
@@ -362,34 +382,86 @@ module trc_recip
   end
 
   always_ff @(posedge clk) begin
-    mantissa2_q <= mantissa;
     exponent2_q <= exponent1_q;
   end
 
-  // ADJUGATE PRODUCTS
-  // The rounding half of the final shift is added here, and -s01*m is formed as ~s01*m + m.
-  logic signed [31:0] round_half;
-  logic signed [11:0] multiplier;
-  logic signed [31:0] product00_q;
-  logic signed [31:0] product01_q;
-  logic signed [31:0] product11_q;
-  logic [5:0]         exponent3_q;
-
-  assign multiplier = $signed({1'b0, mantissa2_q});
-  assign round_half = (exponent2_q > 6'd10) ? 32'sd1 <<< (exponent2_q - 6'd11) : 32'sd0;
+  // ADJUGATE OPERANDS
+  // s01 is negated here, and the rounding half of the final shift rides on the low partial product.
+  logic signed [20:0] operand2_q [3];    // s11, -s01, s00
+  logic signed [31:0] round_half2_q;
 
   always_ff @(posedge clk) begin
-    product00_q <= 32'(s11) * 32'(multiplier) + round_half;
-    product01_q <= 32'(~s01) * 32'(multiplier) + 32'(multiplier) + round_half;
-    product11_q <= 32'(s00) * 32'(multiplier) + round_half;
-    exponent3_q <= exponent2_q;
+    operand2_q[0] <= 21'(s11);
+    operand2_q[1] <= -21'(s01);
+    operand2_q[2] <= 21'(s00);
   end
 
-  // INVERSE SHIFT
-  // Appending ten zero bits turns the shift by exponent-10 into a right shift by exponent.
-  assign si00 = saturate20(48'($signed({product00_q, 10'd0}) >>> exponent3_q));
-  assign si01 = saturate20(48'($signed({product01_q, 10'd0}) >>> exponent3_q));
-  assign si11 = saturate20(48'($signed({product11_q, 10'd0}) >>> exponent3_q));
+  always_ff @(posedge clk) begin
+    round_half2_q <= (exponent1_q > 6'd10) ? 32'sd1 <<< (exponent1_q - 6'd11) : 32'sd0;
+  end
+
+  // ADJUGATE PRODUCTS
+  // Each product takes its own copy of the mantissa and of the exponent, which keeps the load
+  // on those flops low.  The eleven mantissa rows and the rounding half are reduced to carry-save
+  // form in one stage, and the carry-propagate add is the next.
+  logic [31:0]        sum3_q   [3];
+  logic [31:0]        carry3_q [3];
+  logic signed [31:0] product4_q [3];
+  logic signed [19:0] inverse    [3];
+
+  for (genvar p = 0; p < 3; p++) begin : g_product
+    logic [10:0]  mantissa_q;
+    logic [383:0] rows;
+    logic [5:0]   exponent3_q;
+    logic [5:0]   exponent4_q [3];
+
+    (* keep *) always_ff @(posedge clk) begin
+      mantissa_q <= mantissa;
+    end
+
+    always_comb begin
+      for (int j = 0; j < 11; j++) begin
+        rows[32*j +: 32] = mantissa_q[j] ? 32'(operand2_q[p]) << j : '0;
+      end
+      rows[352 +: 32] = round_half2_q;
+    end
+
+    always_ff @(posedge clk) begin
+      {carry3_q[p], sum3_q[p]} <= compress12(rows);
+    end
+
+    always_ff @(posedge clk) begin
+      product4_q[p] <= sum3_q[p] + carry3_q[p];
+    end
+
+    // INVERSE SHIFT
+    // Appending ten zero bits turns the shift by exponent-10 into a right shift by exponent.
+    // Three exponent copies each steer one third of the shifter.
+    (* keep *) always_ff @(posedge clk) begin
+      exponent3_q <= exponent2_q;
+    end
+
+    for (genvar g = 0; g < 3; g++) begin : g_exponent
+      (* keep *) always_ff @(posedge clk) begin
+        exponent4_q[g] <= exponent3_q;
+      end
+    end
+
+    logic signed [41:0] widened;
+    logic signed [41:0] shifted [3];
+
+    assign widened = {product4_q[p], 10'd0};
+
+    for (genvar g = 0; g < 3; g++) begin : g_shift
+      assign shifted[g] = widened >>> exponent4_q[g];
+    end
+
+    assign inverse[p] = saturate20(48'($signed({shifted[2][41:28], shifted[1][27:14], shifted[0][13:0]})));
+  end
+
+  assign si00 = inverse[0];
+  assign si01 = inverse[1];
+  assign si11 = inverse[2];
 
   // POSITION UPDATE
   // x0 = xp0 + ry_hat - round((si00*ry_hat + si01*rz_hat) / 2^(18-ry)), with ry_hat = q_y << step_y,
@@ -404,8 +476,9 @@ module trc_recip
   logic signed [19:0] operand_si1_q;
   logic signed [7:0]  operand_q1_q;
   logic [3:0]         operand_step1_q;
-  logic signed [27:0] product2_q;
-  logic [3:0]         step2_q;
+  logic [31:0]        sum2_q;
+  logic [31:0]        carry2_q;
+  logic [3:0]         step2_q [2];
   logic signed [39:0] shifted3_q;
   logic signed [20:0] offset_q;
   logic signed [40:0] preset;
@@ -418,7 +491,7 @@ module trc_recip
   assign first_y  = II'(1) << at(SIDE_START);
   assign first_z  = II'(1) << at(SIDE_START + 3);
   assign symbol_y = |(side_phase_q & (first_y | first_z));
-  assign use_y    = side_phase_q[at(SIDE_START + 1)];
+  assign use_y    = offset_phase_q[at(SIDE_START + 1)];
 
   assign side_inverse = ({20{side_phase_q[at(SIDE_START)]}} & side_si00) |
                         ({20{side_phase_q[at(SIDE_START + 1)] | side_phase_q[at(SIDE_START + 3)]}} & side_si01) |
@@ -431,15 +504,39 @@ module trc_recip
     operand_step1_q <= symbol_y ? side_step_y : side_step_z;
   end
 
-  // narrow product
-  always_ff @(posedge clk) begin
-    product2_q <= 28'(operand_si1_q) * 28'(operand_q1_q);
-    step2_q    <= operand_step1_q;
+  // narrow product in carry-save form, the sign row of q subtracted as its complement plus one
+  logic [383:0] side_rows;
+
+  always_comb begin
+    side_rows = '0;
+    for (int j = 0; j < 7; j++) begin
+      side_rows[32*j +: 32] = operand_q1_q[j] ? 32'(operand_si1_q) << j : '0;
+    end
+    side_rows[224 +: 32] = operand_q1_q[7] ? ~(32'(operand_si1_q) << 7) : '0;
+    side_rows[256 +: 32] = 32'(operand_q1_q[7]);
   end
 
-  // alignment by the symbol step
   always_ff @(posedge clk) begin
-    shifted3_q <= 40'(product2_q) <<< step2_q;
+    {carry2_q, sum2_q} <= compress12(side_rows);
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_step
+    (* keep *) always_ff @(posedge clk) begin
+      step2_q[g] <= operand_step1_q;
+    end
+  end
+
+  // final add and alignment by the symbol step, one step copy per half
+  logic signed [39:0] product2;
+  logic [19:0]        aligned_low;
+  logic [19:0]        aligned_high;
+
+  assign product2     = 40'($signed(28'(sum2_q + carry2_q)));
+  assign aligned_low  = 20'(product2 <<< step2_q[0]);
+  assign aligned_high = 20'((product2 <<< step2_q[1]) >>> 20);
+
+  always_ff @(posedge clk) begin
+    shifted3_q <= {aligned_high, aligned_low};
   end
 
   // W for y in cycle SIDE_START+1 and for z in cycle SIDE_START+4
@@ -458,11 +555,20 @@ module trc_recip
   assign preset    = (41'(offset_q) <<< shift_w) | ((41'sd1 <<< (shift_w - 5'd1)) - 41'sd1);
 
   // accumulate: preset at SIDE_START+3 and +6, subtract at +4, +5, +7 and +8
+  logic [2:0]         preset_q;     // one copy per 14-bit group of the total
+  logic signed [40:0] remaining;
+
+  for (genvar g = 0; g < 3; g++) begin : g_preset
+    (* keep *) always_ff @(posedge clk) begin
+      preset_q[g] <= reset_n & (phase_next[at(SIDE_START + 2)] | phase_next[at(SIDE_START + 5)]);
+    end
+  end
+
+  assign remaining = total_q - 41'(shifted3_q);
+
   always_ff @(posedge clk) begin
-    if (side_phase_q[at(SIDE_START + 2)] || side_phase_q[at(SIDE_START + 5)]) begin
-      total_q <= preset;
-    end else begin
-      total_q <= total_q - 41'(shifted3_q);
+    for (int b = 0; b < 41; b++) begin
+      total_q[b] <= preset_q[b / 14] ? preset[b] : remaining[b];
     end
   end
 
@@ -503,31 +609,36 @@ module trc_recip
   logic signed [5:0]  first_shift;
   logic signed [5:0]  second_shift;
 
+  logic [4:0]         first_param_at;
+  logic [3:0]         second_param_at;
+
   for (genvar j = 0; j < 5; j++) begin : g_first_at
-    assign first_at[j] = scale_phase_q[at(SCALE_START + j)];
+    assign first_at[j]       = scale_phase_q[0][at(SCALE_START + j)];
+    assign first_param_at[j] = scale_phase_q[1][at(SCALE_START + j)];
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_second_at
-    assign second_at[j] = scale_phase_q[at(SCALE_START + j)];
+    assign second_at[j]       = scale_phase_q[2][at(SCALE_START + j)];
+    assign second_param_at[j] = scale_phase_q[3][at(SCALE_START + j)];
   end
 
   assign first_value  = ({20{first_at[0]}} & side_si00) | ({20{first_at[1]}} & side_si01) |
                         ({20{first_at[2]}} & side_si11) | ({20{first_at[3]}} & side_gain[0]) |
                         ({20{first_at[4]}} & side_gain[1]);
   assign first_invert = |first_at[2:0];
-  assign first_bias   = ({22{first_at[0]}} & bias_p00) | ({22{first_at[1]}} & bias_p01) |
-                        ({22{first_at[2]}} & bias_p11) | ({22{first_at[3]}} & bias_cross[0]) |
-                        ({22{first_at[4]}} & bias_cross[1]);
-  assign first_shift  = ({6{first_at[0]}} & shift_p00) | ({6{first_at[1]}} & shift_p01) |
-                        ({6{first_at[2]}} & shift_p11) | ({6{first_at[3]}} & shift_cross[0]) |
-                        ({6{first_at[4]}} & shift_cross[1]);
+  assign first_bias   = ({22{first_param_at[0]}} & bias_p00) | ({22{first_param_at[1]}} & bias_p01) |
+                        ({22{first_param_at[2]}} & bias_p11) | ({22{first_param_at[3]}} & bias_cross[0]) |
+                        ({22{first_param_at[4]}} & bias_cross[1]);
+  assign first_shift  = ({6{first_param_at[0]}} & shift_p00) | ({6{first_param_at[1]}} & shift_p01) |
+                        ({6{first_param_at[2]}} & shift_p11) | ({6{first_param_at[3]}} & shift_cross[0]) |
+                        ({6{first_param_at[4]}} & shift_cross[1]);
 
   assign second_value = ({20{second_at[0]}} & side_gain[2]) | ({20{second_at[1]}} & side_gain[3]) |
                         ({20{second_at[2]}} & side_gain[4]) | ({20{second_at[3]}} & side_gain[5]);
-  assign second_bias  = ({22{second_at[0]}} & bias_cross[2]) | ({22{second_at[1]}} & bias_cross[3]) |
-                        ({22{second_at[2]}} & bias_cross[4]) | ({22{second_at[3]}} & bias_cross[5]);
-  assign second_shift = ({6{second_at[0]}} & shift_cross[2]) | ({6{second_at[1]}} & shift_cross[3]) |
-                        ({6{second_at[2]}} & shift_cross[4]) | ({6{second_at[3]}} & shift_cross[5]);
+  assign second_bias  = ({22{second_param_at[0]}} & bias_cross[2]) | ({22{second_param_at[1]}} & bias_cross[3]) |
+                        ({22{second_param_at[2]}} & bias_cross[4]) | ({22{second_param_at[3]}} & bias_cross[5]);
+  assign second_shift = ({6{second_param_at[0]}} & shift_cross[2]) | ({6{second_param_at[1]}} & shift_cross[3]) |
+                        ({6{second_param_at[2]}} & shift_cross[4]) | ({6{second_param_at[3]}} & shift_cross[5]);
 
   trc_scale u_scale_first (
     .clk    (clk),
