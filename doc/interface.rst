@@ -173,7 +173,9 @@ grid edge, when all of these hold:
 - a record credit is free;
 - the hold bit is clear and neither reset is active in the core.
 
-Grid edges come every 8 cycles from the release of the core reset. Two clusters of one track are accepted
+A cluster offered at edge t (``cl_valid`` first seen high there) is accepted at the first grid
+edge at or after t+2 at which the conditions above hold. Grid edges come every 8 cycles from the
+release of the core reset. Two clusters of one track are accepted
 at least 40 cycles apart, and that spacing, seen at the port, bounds the loop from accept to
 write-back (39 cycles).
 
@@ -219,7 +221,7 @@ writes.
    * - 0x008
      - STATUS
      - RO
-     - 0x10
+     - 0x31
      - [0] drained, [1] swap pending, [2] active table set, [3] frame open, [4] encoder idle, [5] hold
    * - 0x00C
      - FRAME
@@ -230,7 +232,7 @@ writes.
      - FILTER
      - RW
      - 0x44
-     - [3:0] ry, [7:4] rz, [11:8] qshift, two's complement
+     - [3:0] ry and [7:4] rz, unsigned, [11:8] qshift, two's complement
    * - 0x014
      - INIT_P22
      - RW
@@ -298,7 +300,12 @@ writes.
      - shadow table entry (offset - 0xC00) / 4 of context z
 
 Writes to read-only registers are ignored without an error. An access to a core register takes
-five ``pclk`` cycles including the setup phase, and ID and errors found in ``pclk`` take two.
+five ``pclk`` cycles including the setup phase, a TS_CMD write six, and
+ID and errors found in ``pclk`` take two. These counts hold with ``clk`` at 900 MHz.
+
+STATUS.drained is set when no cluster is in the filter loop, no write-back is pending in the track
+store and ``cl_ready`` is low. STATUS.encoder_idle is set when the record FIFO is empty and the
+coders and the packer have nothing to do. A frame may still be open while the encoder is idle.
 
 Column c of the track store holds bits ``64c+63:64c`` of the track word. The reset values of the
 core registers are restored by ``rst_n``, and ID is constant. Tables and the track store are
@@ -310,7 +317,10 @@ An access ends with ``pslverr`` high, ``prdata`` zero and no effect in these cas
 - TS_CMD is written while hold is clear or the filter is not drained, with a value other than
   1 or 2, or with column 7 in TS_ADDR;
 - a table entry is written while a swap is pending;
-- a core reset is active at any point of the access, as seen in ``pclk``.
+- the access goes to any register but ID, and a core reset is active at any point of the access,
+  as seen in ``pclk``.
+
+ID is answered in the ``pclk`` domain and reads normally during a core reset.
 
 Where requests meet
 -------------------

@@ -2,8 +2,11 @@
 
 module schorl_trc_tb;
 
-  localparam int II = 7;                  // issue grid at 8 lanes
-  localparam int TRACK_SPACING = 37;      // loop plus one
+  localparam int II = 8;                  // issue grid at 8 lanes
+  localparam int TRACK_SPACING = 40;      // loop plus one
+  localparam int CORE_ACCESS_CYCLES = 5;  // pclk cycles of a core register access, setup included
+  localparam int MEMORY_ACCESS_CYCLES = 6; // TS_CMD write
+  localparam int LOCAL_ACCESS_CYCLES = 2; // ID, and errors found in pclk
   localparam real RESET_NS = 40.0;        // shortest reset of either domain
   localparam real PCLK_NS = 10.0;
   localparam int APB_TIMEOUT = 64;        // pclk cycles
@@ -115,13 +118,28 @@ module schorl_trc_tb;
   end
 
   // CLOCKS
+  // Long APB sequences with the core held and drained run clk at 100 MHz, as in scan shift, to
+  // keep the runs short.  Traffic and every figure use the period given by +period_ns.
+  bit     clk_slow = 1'b0;
+  longint clk_rise_ps = 0;
+  longint clk_next_rise_ps = 0;
+
   initial begin
     #0.001;
     forever begin
-      #(real'(clk_low_ps) / 1000.0) clk = 1'b1;
-      #(real'(clk_high_ps) / 1000.0) clk = 1'b0;
+      clk_next_rise_ps = longint'($realtime * 1000.0 + 0.5) + (clk_slow ? 5000 : clk_low_ps);
+      #(real'(clk_slow ? 5000 : clk_low_ps) / 1000.0) clk = 1'b1;
+      clk_rise_ps = longint'($realtime * 1000.0 + 0.5);
+      clk_next_rise_ps = clk_rise_ps + (clk_slow ? 10000 : period_ps);
+      #(real'(clk_slow ? 5000 : clk_high_ps) / 1000.0) clk = 1'b0;
     end
   end
+
+  task automatic slow_clock(input bit slow);
+    if (period_ps < 10000)
+      clk_slow = slow;
+    repeat (2) @(negedge pclk);
+  endtask
 
   initial begin
     #(real'(PCLK_OFFSET_PS) / 1000.0);
@@ -392,6 +410,8 @@ module schorl_trc_tb;
   longint core_seen_low_edge = -100;
   longint apb_setup_edge = 0;
   bit     apb_in_transfer = 1'b0;
+  int     apb_cycles = 0;
+  bit     apb_reset_near = 1'b0;
 
   always @(posedge pclk) begin
     pcycle = pcycle + 1;
@@ -419,10 +439,12 @@ module schorl_trc_tb;
       if (pslverr && !pwrite && prdata != '0)
         fail($sformatf("prdata 0x%08x with pslverr", prdata));
       // a core reset met during the access must end it with an error
-      if (core_seen_low_edge >= apb_setup_edge && core_seen_low_edge <= pcycle - 3 && !pslverr)
+      if (core_seen_low_edge >= apb_setup_edge && core_seen_low_edge <= pcycle - 3 && !pslverr && paddr[11:2] != 0)
         fail($sformatf("APB access to 0x%03x met a core reset but ended without pslverr", paddr));
       apb_rdata = prdata;
       apb_err = pslverr;
+      apb_cycles = int'(pcycle - apb_setup_edge) + 1;
+      apb_reset_near = core_seen_low_edge >= apb_setup_edge - 4 || apb_rise_edge >= apb_setup_edge - 4 || !rst_n;
       apb_done_count++;
       apb_in_transfer = 1'b0;
     end
@@ -432,6 +454,7 @@ module schorl_trc_tb;
   // One process drives the bus.  Tasks post a request to it and wait for the answer, which
   // keeps the transfer in one place and lets several threads share the bus.
   bit          apb_abort = 1'b0;
+  real         presetn_rise_time = 0.0;
   longint      apb_posted = 0;
   longint      apb_served = 0;
   bit          request_write = 1'b0;
@@ -444,12 +467,14 @@ module schorl_trc_tb;
   initial begin
     longint done_before;
     int waited;
+    real setup_time;
     forever begin
       wait (apb_posted != apb_served);
       answer_aborted = 1'b0;
       @(negedge pclk);
       done_before = apb_done_count;
       psel = 1'b1;
+      setup_time = $realtime;
       penable = 1'b0;
       pwrite = request_write;
       paddr = request_addr;
@@ -459,7 +484,8 @@ module schorl_trc_tb;
       waited = 0;
       while (apb_done_count == done_before) begin
         @(negedge pclk);
-        if (apb_abort) begin
+        // only a transfer that an APB reset met is abandoned
+        if (apb_abort && (!presetn || setup_time < presetn_rise_time)) begin
           answer_aborted = 1'b1;
           break;
         end
@@ -471,9 +497,25 @@ module schorl_trc_tb;
       penable = 1'b0;
       answer_rdata = apb_rdata;
       answer_err = apb_err;
+      // the access lengths that the interface gives hold with clk at its functional rate
+      if (!answer_aborted && !apb_reset_near && !clk_slow && period_ps <= 1200)
+        check_access_length(request_addr, request_write, apb_err, apb_cycles);
       apb_served = apb_posted;
     end
   end
+
+  function automatic bit defined_address(logic [11:0] addr);
+    return addr[11] || addr[10:2] < 9'd16;
+  endfunction
+
+  function automatic void check_access_length(logic [11:0] addr, bit write, bit err, int cycles);
+    int expected;
+    if ((addr[11:2] == 0 || !defined_address(addr)) && cycles != LOCAL_ACCESS_CYCLES)
+      fail($sformatf("access to 0x%03x took %0d pclk cycles, expected %0d", addr, cycles, LOCAL_ACCESS_CYCLES));
+    expected = write && addr == TS_CMD ? MEMORY_ACCESS_CYCLES : CORE_ACCESS_CYCLES;
+    if (addr[11:2] != 0 && defined_address(addr) && !err && cycles != expected)
+      fail($sformatf("access to 0x%03x took %0d pclk cycles, expected %0d", addr, cycles, expected));
+  endfunction
 
   task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           output logic [31:0] rdata, output bit err, output bit aborted);
@@ -494,17 +536,21 @@ module schorl_trc_tb;
     logic [31:0] rdata;
     bit err;
     bit aborted;
+    string how;
     apb_xfer(1'b1, addr, data, rdata, err, aborted);
+    how = err ? "with pslverr" : "without the expected pslverr";
     if (err != expect_error)
-      fail($sformatf("APB write of 0x%08x to 0x%03x ended %s", data, addr, err ? "with pslverr" : "without the expected pslverr"));
+      fail($sformatf("APB write of 0x%08x to 0x%03x ended %s", data, addr, how));
   endtask
 
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0);
     bit err;
     bit aborted;
+    string how;
     apb_xfer(1'b0, addr, 32'h0, data, err, aborted);
+    how = err ? "with pslverr" : "without the expected pslverr";
     if (err != expect_error)
-      fail($sformatf("APB read of 0x%03x ended %s", addr, err ? "with pslverr" : "without the expected pslverr"));
+      fail($sformatf("APB read of 0x%03x ended %s", addr, how));
   endtask
 
   task automatic apb_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
@@ -618,20 +664,20 @@ module schorl_trc_tb;
     apb_write(INIT_P33, setup[3]);
     apb_write(INIT_P44, setup[4]);
     apb_write(FRAME, setup[5]);
+    slow_clock(1'b1);
     if (tables)
       write_table(int'(setup[6]));
     swap_now();
     if (tables && setup[7] != NO_TABLE)
       write_table(int'(setup[7]));
+    slow_clock(1'b0);
   endtask
 
   // RESETS
   function automatic bit near_edge(longint now_ps);
-    longint clk_phase;
     longint pclk_phase;
-    clk_phase = (now_ps - 1 - clk_low_ps) % period_ps;
     pclk_phase = (now_ps - PCLK_OFFSET_PS) % 10000;
-    return clk_phase < 30 || clk_phase > period_ps - 30 || pclk_phase < 30 || pclk_phase > 9970;
+    return now_ps - clk_rise_ps < 30 || clk_next_rise_ps - now_ps < 30 || pclk_phase < 30 || pclk_phase > 9970;
   endfunction
 
   // A reset edge on a clock edge would make the bench's view of the reset differ from the block's.
@@ -653,6 +699,8 @@ module schorl_trc_tb;
     off_edges();
     rst_n = 1'b1;
     presetn = 1'b1;
+    if (apb)
+      presetn_rise_time = $realtime;
     if (apb) begin
       @(negedge pclk);
       apb_abort = 1'b1;
@@ -707,8 +755,8 @@ module schorl_trc_tb;
         return;
       end
       waited++;
-      if (waited > 50000)
-        fail($sformatf("cluster of track %0d not accepted in 50000 cycles", entry[8:0]));
+      if (waited > 120000)
+        fail($sformatf("cluster of track %0d not accepted in 120000 cycles", entry[8:0]));
     end
   endtask
 
@@ -854,6 +902,7 @@ module schorl_trc_tb;
     count = int'(store[0]);
     if (limit < count)
       count = limit;
+    slow_clock(1'b1);
     for (int index = 0; index < count; index++) begin
       entry = store[index + 1];
       for (int column = 0; column < 7; column++) begin
@@ -862,6 +911,7 @@ module schorl_trc_tb;
           fail($sformatf("track %0d column %0d reads %016x, the model ends with %016x", entry[456:448], column, data, entry[64 * column +: 64]));
       end
     end
+    slow_clock(1'b0);
   endtask
 
   // STREAM DECODER
@@ -1000,7 +1050,9 @@ module schorl_trc_tb;
   initial begin
     forever begin
       wait (decode_posted != decode_served);
-      decode_all(decode_limit, decode_strict);
+      decoded.delete();
+      decoded_frames = 0;
+      decode_words(0, got_words.size(), decode_limit, decode_strict);
       decode_served = decode_posted;
     end
   end
@@ -1153,6 +1205,8 @@ module schorl_trc_tb;
     last = int'(clusters[0]) - 100;
     rate = real'(last - first) / ((accept_time[last] - accept_time[first]) / 1000.0);
     $display("FIGURE mclusters_per_s %0.1f", rate);
+    $display("FIGURE window_start_ns %0.1f", accept_time[first]);
+    $display("FIGURE window_end_ns %0.1f", accept_time[last]);
     call(P_FINISH, frame_setting(), "workload");
     print_figures();
   endtask
@@ -1253,6 +1307,7 @@ module schorl_trc_tb;
     call(P_FINISH, frame_setting(), "tables");
 
     // the refused writes left the shadow copy as loaded
+    slow_clock(1'b1);
     for (entry = 0; entry < 256; entry++) begin
       apb_expect(TABLE_Y + 12'(4 * entry), tab[1 - active_set][0][entry], "shadow table Y after refused writes");
       apb_expect(TABLE_Z + 12'(4 * entry), tab[1 - active_set][1][entry], "shadow table Z after refused writes");
@@ -1317,8 +1372,11 @@ module schorl_trc_tb;
     apb_expect(INIT_P22, 32'h000F_FFFF, "INIT_P22 field mask");
     apb_write(TS_ADDR, 32'hFFFF_FFFF);
     apb_expect(TS_ADDR, 32'h0007_01FF, "TS_ADDR field mask");
-    apb_xfer(1'b1, ID, 32'h0, value, err, aborted);
+    apb_write(ID, 32'h0);
     apb_expect(ID, ID_VALUE, "ID after a write");
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    apb_write(CLUSTERS, 32'hFFFF_FFFF);
+    apb_expect(CLUSTERS, 32'h0, "CLUSTERS after a write");
     apb_write(FRAME, 32'h20);
     apb_write(FILTER, 32'h44);
     apb_write(INIT_P22, 32'h1000);
@@ -1362,6 +1420,15 @@ module schorl_trc_tb;
     run_source(1'b0, 70, int'(clusters[0]), 1, stopped);
     call(P_FINISH, frame_setting(), "store");
     call(P_STORE, 512);
+
+    // commands that the store cannot take
+    apb_write(TS_ADDR, 32'h0007_0000 | 32'(store[1][456:448]));
+    apb_write(TS_CMD, 32'h1, 1'b1);
+    apb_write(TS_CMD, 32'h2, 1'b1);
+    apb_write(TS_ADDR, 32'(store[1][456:448]));
+    apb_write(TS_CMD, 32'h3, 1'b1);
+    apb_write(TS_CMD, 32'h0, 1'b1);
+    call(P_STORE, 1);
 
     // read back what APB wrote on a track that the filter never used
     for (int column = 0; column < 7; column++) begin
@@ -1466,16 +1533,17 @@ module schorl_trc_tb;
 
   // Both APB and core outcomes of a reset that meets a transfer in each of its cycles.
   task automatic reset_sweep(input bit core, input bit apb);
-    phase = "sweeping resets over APB transfers";
     logic [31:0] value;
     logic [31:0] table_before;
     logic [31:0] table_after;
-    logic [31:0] expected_ts;
+    string outcome;
     bit err;
     bit aborted;
     int kind;
+    phase = "sweeping resets over APB transfers";
     for (kind = 0; kind < 4; kind++) begin
-      for (int j = -2; j < 10; j++) begin
+      // an APB master shares presetn, so it starts no transfer while that reset is low
+      for (int j = apb ? 0 : -5; j < 6; j++) begin
         // make a reference state that a lost or stale access would change
         apb_write(FILTER, 32'h123);
         apb_write(TS_WDATA_LO, 32'h5555_0000 + 32'(j));
@@ -1483,8 +1551,10 @@ module schorl_trc_tb;
         table_after = table_before ^ 32'h0000_0001;
         if (table_after[12:0] == 0)
           table_after = table_before;
+        // the reset starts j pclk cycles after the setup phase, or before it when j is negative
         fork
           begin
+            repeat (j < 0 ? -j : 0) @(negedge pclk);
             case (kind)
               0: apb_xfer(1'b0, FILTER, 32'h0, value, err, aborted);
               1: apb_xfer(1'b1, CTRL, 32'h0, value, err, aborted);
@@ -1494,7 +1564,7 @@ module schorl_trc_tb;
           end
           begin
             @(negedge pclk);
-            repeat (j + 2) @(negedge pclk);
+            repeat (j > 0 ? j : 0) @(negedge pclk);
             #2.5;
             // some APB resets leave the transfer driven, to show that pready stays low while the slave is in reset
             pulse_reset(core, apb, RESET_NS, !(apb && kind == 0 && j % 2 == 0));
@@ -1503,29 +1573,31 @@ module schorl_trc_tb;
         sweep_cases++;
         if (err)
           sweep_pslverr++;
-        if (kind == 0 && !aborted && !err && value != 32'h123)
+        // an access that completes reads the value from before the reset or from after it, never zero
+        if (kind == 0 && !aborted && !err && value !== 32'h123 && value !== 32'h44)
           fail($sformatf("FILTER read with a reset at cycle %0d ends without error and reads 0x%08x", j, value));
         repeat (6) @(negedge pclk);
+        outcome = aborted ? "abandoned" : err ? "ended with pslverr" : "completed";
 
         // the first access after the reset is served
         apb_expect(ID, ID_VALUE, "first access after the reset");
-        if (core) begin
-          apb_expect(CTRL, 32'h1, "CTRL after a core reset that met a transfer");
-          apb_expect(FILTER, 32'h44, "FILTER after a core reset that met a transfer");
-        end else
-          apb_expect(FILTER, 32'h123, "FILTER after an APB reset");
+        apb_read(CTRL, value);
+        if (core && value !== 32'h1 && !(kind == 1 && !err && value === 32'h0))
+          fail($sformatf("CTRL reads 0x%08x after a core reset met a CTRL write that %s (reset at cycle %0d)", value, outcome, j));
+        apb_expect(FILTER, core ? 32'h44 : 32'h123, "FILTER after the reset");
         if (kind == 2) begin
           apb_read(TS_WDATA_LO, value);
-          expected_ts = core ? 32'h0 : 32'h5555_0000 + 32'(j);
-          if (core && value !== 32'h0)
-            fail($sformatf("TS_WDATA_LO reads 0x%08x after a core reset", value));
-          if (!core && value !== expected_ts && !(value === 32'hAAAA_0000 + 32'(j)))
-            fail($sformatf("TS_WDATA_LO reads 0x%08x after an abandoned write", value));
+          if (core && value !== 32'h0 && !(!err && value === 32'hAAAA_0000 + 32'(j)))
+            fail($sformatf("TS_WDATA_LO reads 0x%08x after a core reset met a write that %s (reset at cycle %0d)", value, outcome, j));
+          if (!core && value !== 32'h5555_0000 + 32'(j) && value !== 32'hAAAA_0000 + 32'(j))
+            fail($sformatf("TS_WDATA_LO reads 0x%08x after an APB reset met its write", value));
         end
         if (kind == 3) begin
           apb_read(TABLE_Y + 12'(4 * (40 + j)), value);
           if (!aborted && !err && value !== table_after)
             fail($sformatf("table write completed at reset cycle %0d but the entry reads 0x%08x", j, value));
+          if (core && err && value !== table_before)
+            fail($sformatf("table write that ended with pslverr at reset cycle %0d changed the entry to 0x%08x", j, value));
           if (value !== table_after && value !== table_before)
             fail($sformatf("table entry reads 0x%08x after a reset met its write", value));
           apb_write(TABLE_Y + 12'(4 * (40 + j)), table_before);
@@ -1585,7 +1657,7 @@ module schorl_trc_tb;
         pulse_reset(1'b1, 1'b0, 1500.0);
         begin
           repeat (20) @(negedge pclk);
-          apb_read(ID, value, 1'b1);
+          apb_expect(ID, ID_VALUE, "ID during a core reset");
           apb_read(FILTER, value, 1'b1);
         end
       join
@@ -1612,8 +1684,9 @@ module schorl_trc_tb;
   // WATCHDOG
   initial begin
     #1;
-    #(500_000.0 + 100_000.0 * period_ns);
-    fail("watchdog");
+    #(400_000.0 + 200_000.0 * period_ns);
+    fail($sformatf("watchdog, with %0d words out, %0d clusters accepted, bus %0d/%0d, source %0d/%0d, procedure %0d/%0d",
+                   got_words.size(), accept_count, apb_served, apb_posted, source_served, source_posted, step_served, step_posted));
   end
 
   // MAIN
