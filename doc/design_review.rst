@@ -32,7 +32,7 @@ First review
      - high
      - A 512-bit track-valid register in flops, cleared by ``rst_n``. A track whose bit is clear is
        re-initialized. The first frame after a reset carries the restart bit.
-     - ``resets``; gate simulation from random starts.
+     - ``reset_core`` and ``reset_both`` (random start state).
    * - DR-3
      - With ``out_ready`` low, accepted clusters that cannot stall would find the symbol FIFO full.
      - medium
@@ -50,7 +50,7 @@ First review
      - medium
      - Crossing registers are not reset. A copy of the core reset in ``pclk`` ends the access with
        ``pslverr``. Minimum reset lengths cover both synchronizers.
-     - ``resets``
+     - ``reset_core``, ``reset_apb``, ``reset_both``
    * - DR-6
      - The planned loop table was not a valid modulo schedule.
      - medium
@@ -61,7 +61,7 @@ First review
      - A cluster accepted off the issue grid waits inside the loop, which grows to 43 to 46 cycles.
      - high
      - ``cl_ready`` rises only in the cycle before a grid edge.
-     - ``grid_phases``
+     - ``grid``
    * - DR-8
      - Prediction taken off the array breaks the statement of work, and putting it back gives
        96 products.
@@ -80,7 +80,7 @@ First review
      - medium
      - ``cl_ready`` and ``pready`` take the first stage of their reset synchronizer and fall one edge
        before the reset reaches the logic.
-     - ``resets``
+     - ``reset_core``, ``reset_apb``, ``reset_both``
    * - DR-11
      - Mirrored column pairs give four channels, not seven, and rows beside a macro need 14 um.
      - medium
@@ -122,19 +122,19 @@ Second review
      - A track number reused without a reset inherits the finished track's state.
      - high
      - A first-cluster flag in ``cl_data`` forces re-initialization.
-     - ``first_reuse``
+     - ``roundtrip``
    * - 2
      - A cluster far from its prediction is clamped and cannot be rebuilt.
      - high
      - A symbol value beyond 127 sends the cluster raw and re-initializes the track.
-     - ``first_reuse``
+     - ``roundtrip``
    * - 3
      - The same-track check cannot see the cluster that ``cl_ready`` is about to accept, so a
        cluster delayed by back-pressure meets its successor in flight.
      - high
      - The offered cluster is registered before ``cl_ready`` rises for it, and the source holds
        ``cl_valid`` and ``cl_data`` until the transfer.
-     - ``hazard``
+     - ``grid``
    * - 4
      - The first frame after power-up is coded with unwritten tables.
      - medium
@@ -149,4 +149,4 @@ Second review
      - At the minimum core reset length an aborted APB write still executes after the reset.
      - medium
      - The core side does not carry out a request it saw before or during its reset.
-     - ``resets``
+     - ``reset_core``, ``reset_apb``, ``reset_both``

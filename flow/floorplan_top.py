@@ -202,8 +202,15 @@ def plan(args):
             x = corridor[1] + HALO + (lane - group) * (lane_w + lane_gap)
         lane_x.append(snap_up(x, SITE) if lane >= group else snap_down(x, SITE))
     lane_y = core_bottom
-    lane_row = west_width + (lane_x[-1] + lane_w - lane_x[0]) + 2 * HALO + east_width
-    if lane_x[0] - HALO < core_left + west_width - 1e-6 or lane_x[-1] + lane_w + HALO > core_right - east_width + 1e-6:
+    lane_top = lane_y + lane_h + HALO
+
+    # The east column's macros stand above the lane row, so the eastern lanes may reach under them
+    # as long as the output register keeps its rows between the lanes and the staging macro.
+    table_y_low = snap_down(core_top - table_h, ROW) - 2 * HALO - table_h
+    staging_low = lane_top + CHANNEL_ROWS / 2 + HALO
+    east_limit = core_right if staging_low + staging_h + HALO <= table_y_low else core_right - east_width
+    lane_row = west_width + (lane_x[-1] + lane_w - lane_x[0]) + 2 * HALO + (core_right - east_limit)
+    if lane_x[0] - HALO < core_left + west_width - 1e-6 or lane_x[-1] + lane_w + HALO > east_limit + 1e-6:
         raise FloorplanError(f"lane row needs {lane_row:.2f} um with the corridor at the centre, the outline gives {core_width:.2f}")
     compute_band = field_bottom - (lane_y + lane_h + HALO)
     if compute_band < CHANNEL_ROWS:
@@ -217,8 +224,9 @@ def plan(args):
     table_y = {0: snap_down(core_top - table_h, ROW)}
     table_y[1] = snap_down(table_y[0] - 2 * HALO - table_h, ROW)
     staging_x = snap_down(core_right - staging_w, SITE)
-    staging_y = snap_down((core_bottom + table_y[1] - HALO - staging_h) / 2, ROW)
-    if staging_y - HALO - core_bottom < CHANNEL_ROWS / 2:
+    staging_floor = lane_top if lane_x[-1] + lane_w + HALO > core_right - east_width else core_bottom
+    staging_y = snap_down((staging_floor + table_y[1] - HALO - staging_h) / 2, ROW)
+    if staging_y - HALO - staging_floor < CHANNEL_ROWS / 2:
         raise FloorplanError("east column has no rows left for the output register")
 
     # M7 STRAPS

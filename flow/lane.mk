@@ -8,9 +8,26 @@ LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 LANE_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
 	WORK_HOME=$(LANE_WORK) DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-synth lane-place lane-route lane-final lane-views
+.PHONY: lane-inputs lane-synth lane-place lane-route lane-final lane-views
 
-lane-synth:
+# INPUT CONTENT
+# ORFS rebuilds by dates. A checkout has new dates and a changed configuration may have none, so the
+# stages are kept when the inputs' content is unchanged and dropped when it changed.
+LANE_INPUTS = flow/lane.mk flow/lane/config.mk rtl/trc_mac_lane.sv constraints/trc_mac_lane.sdc \
+	$(sort $(wildcard flow/scripts/*_lane.tcl)) flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/post_cts.tcl
+
+lane-inputs:
+	mkdir -p $(LANE_WORK)
+	cat $(LANE_INPUTS) | sha256sum > $(LANE_WORK)/inputs.new
+	if cmp -s $(LANE_WORK)/inputs.new $(LANE_WORK)/inputs.sha; then \
+		stamp=$$(date +%s); find $(LANE_WORK) -type f -exec touch -d @$$stamp {} +; \
+	else \
+		rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects $(LANE_VIEWS); \
+		mv $(LANE_WORK)/inputs.new $(LANE_WORK)/inputs.sha; \
+	fi
+
+lane-synth: lane-inputs
 	$(LANE_MAKE) synth
 
 lane-place: lane-synth

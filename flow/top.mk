@@ -14,9 +14,26 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	LANE_VIEWS=$(LANE_VIEWS) TOP_FLOORPLAN=$(TOP_FLOORPLAN)
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-inputs top-synth top-floorplan top-place
 
-top-synth:
+# INPUT CONTENT
+# As for the lane: stages are kept while the content of their inputs, the lane's views included, is unchanged.
+TOP_INPUTS = flow/top.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
+	$(sort $(wildcard constraints/schorl_trc*.sdc)) $(sort $(wildcard flow/scripts/*_top.tcl)) \
+	flow/scripts/scan_swap.tcl $(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib \
+	$(LANE_VIEWS)/trc_mac_lane_fast.lib
+
+top-inputs: lane-views
+	mkdir -p $(TOP_WORK)
+	cat $(TOP_INPUTS) | sha256sum > $(TOP_WORK)/inputs.new
+	if cmp -s $(TOP_WORK)/inputs.new $(TOP_WORK)/inputs.sha; then \
+		stamp=$$(date +%s); find $(TOP_WORK) -type f -exec touch -d @$$stamp {} +; \
+	else \
+		rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_FLOORPLAN); \
+		mv $(TOP_WORK)/inputs.new $(TOP_WORK)/inputs.sha; \
+	fi
+
+top-synth: top-inputs
 	$(TOP_MAKE) synth
 
 top-floorplan: top-synth

@@ -28,9 +28,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-# 380 um2 of synthesized cells at 55%, in a narrow outline so that eight lanes fit in one row.
-export DIE_AREA = 0 0 19.44 38.88
-export CORE_AREA = 0.54 0.54 18.90 38.34
+# 380 um2 of synthesized cells at 55%, in a narrow outline so that eight lanes and the corridor fit in one row
+# beside the east column.
+export DIE_AREA = 0 0 17.28 43.74
+export CORE_AREA = 0.54 0.54 16.74 43.20
 export IO_CONSTRAINTS = $(LANE_SCRIPTS)/pins_lane.tcl
 export PDN_TCL = $(LANE_SCRIPTS)/pdn_lane.tcl
 export POST_FLOORPLAN_TCL = $(LANE_SCRIPTS)/scan_swap.tcl
