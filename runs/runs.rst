@@ -29,7 +29,7 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 409.6
    * - lane-002
      - trc_mac_lane
-     - this record's commit
+     - ce0c71d
      - full sign-off, SIGNOFF PASS
      - +90.1
      - 0
@@ -37,3 +37,23 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 0
      - 409.6
+   * - lane-003
+     - trc_mac_lane, 17.28 um outline
+     - 534aeaa
+     - full sign-off, SIGNOFF PASS
+     - +92.5
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 411.2
+   * - top-001
+     - schorl_trc
+     - 534aeaa
+     - global placement, early sign-off
+     - -84.2
+     - -84
+     - +5.8 (ideal clocks)
+     - 303 (placement estimate)
+     - not routed
+     - 23,113 (synthesized, macros included)
