@@ -7,15 +7,49 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![lane layout](runs/lane-001.png)
+![placed top: SRAMs blue, lanes orange, cells green](runs/top-001.png)
 
 ## Targets and results
 
-STATUS_TABLE
+Figures are from commit 54883c1 and the runs named; `runs/runs.rst` lists every run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -84.2 ps at one endpoint after global placement | lane-003, top-001 |
+| hold at FF | met | lane +14.9 ps; top not routed | lane-003 |
+| throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
+| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
+| pass-through | exactly 2 cycles, bit-exact | 2, every cycle of random data | `make function` |
+| SLVT share | at most 32% of cells | 0% in both levels (LVT, RVT clock gates) | synthesis |
+| starting utilization | 52% | 52.0% sets the 268.8 x 169.0 um outline | top-001 |
+| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.127%; top not run | lane-003 |
+| cell count | about 50,000 | 80,210 (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top placed, not signed off | lane-003 |
 
 ## What is closed and what is open
 
-STATUS_TEXT
+The design is **not signed off**. Closed so far:
+
+- The lane `trc_mac_lane` is routed and gives SIGNOFF PASS on all 26 checks, with its figures in
+  `runs/signoff.csv`.
+- The top's function checks pass: design, all eleven bench runs against the reference model,
+  coverage and mutants (`signoff run --only lock,design,bench,mutants,coverage`).
+- The schedule proof, the floorplan and scan rules on the placed top (`scripts/check_floorplan.py`)
+  and the early sign-off of both levels pass.
+
+Open, in the order we expect to take them:
+
+- The top has not been through clock tree, routing or full sign-off, so its setup, hold, IR drop,
+  DRC and LVS are unknown. `make signoff` signs off the lane only.
+- Setup at placement misses by 84 ps at one endpoint, the return-path sum of a lane's product
+  (listed in `signoff/pending`).
+- The cell count is about 60% over the plan (listed in `signoff/pending`). The lane count cannot
+  bring it down, since six and seven lanes miss the throughput or the loop.
+- Five mutants survive within the bars and need better tests.
+- Our own checks beyond the floorplan rules are not written yet: scan shift simulation through
+  every chain, the four-state reset check in Icarus, flat timing across both levels, the SLVT
+  share and IR split scripts, and the bus plan against the routed layout with `doc/bus_plan.rst`.
+- RTL freeze has not been declared, and coverage is not yet part of CI.
 
 ## Building and testing
 
@@ -24,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It regenerates the schedule package and the test cases and compares them with the committed
-files, runs `signoff run --only lock,design,bench` on both levels, builds the lane to its views and
+files, runs `signoff run --only lock,design,bench,mutants` on both levels, builds the lane to its views and
 the top through global placement, runs `signoff run --early` on both placed databases, and holds
 the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`).
 
@@ -32,7 +66,7 @@ the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`).
 |---|---|
 | `make lane-views` | the lane from RTL to GDS, its LEF and a Liberty view for each corner, in `build/lane/` |
 | `make top-place` | the top through synthesis, the generated floorplan and global placement, in `build/top/` |
-| `make mutants` | the mutant runs of both levels |
+| `make coverage` | the coverage runs of both levels |
 | `make signoff` | every level to GDS and the full `signoff` runs |
 
 Tools that the project needs and does not install: the `signoff` command (the project's sign-off;
