@@ -39,10 +39,10 @@ coverage:
 # CONSTRAINTS AND PLACEMENT
 early: lane-views top-place
 	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_RESULTS)/3_place.odb --out build/signoff/lane-early
-	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top-early
+	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/3_6_place_repair_timing.odb --out build/signoff/top-early
 
 check-floorplan: top-place
-	$(PYTHON) scripts/check_floorplan.py --odb $(TOP_RESULTS)/3_place.odb --config flow/top/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --odb $(TOP_RESULTS)/3_6_place_repair_timing.odb --config flow/top/config.mk \
 		--floorplan $(TOP_FLOORPLAN) --out build/check-floorplan
 
 # SIGN-OFF

@@ -45,5 +45,6 @@ top-floorplan: top-synth
 		--out $(TOP_FLOORPLAN)
 	$(TOP_MAKE) floorplan
 
+# Setup repair right after placement, so that the tree starts from met paths.
 top-place: top-floorplan
-	$(TOP_MAKE) place
+	$(TOP_MAKE) place place_repair_timing
