@@ -316,7 +316,34 @@ def store_case():
     poked.last_row = helices[0].row
     poked.hits = 200
     clusters += interleave(rng, helices, 8)
-    return Case("store", clusters, pokes=[(tracks[0], poked.pack())])
+
+    # a predicted y variance below 16 takes the quantizer's smallest steps
+    narrow = held_track(helices[1], p00=-54, p11=40)
+    clusters[-1] |= POKE
+
+    # y-z cross terms make the gains k21, k30 and k41 non-zero, where ordinary tracks keep them at zero
+    coupled = held_track(helices[2], p00=200, p01=60, p02=40, p03=10, p04=5, p11=180, p12=50, p13=30,
+                         p14=5, p22=300, p23=20, p24=10, p33=300, p34=10, p44=200)
+    clusters.append(helices[3].next(rng) | POKE)
+    clusters.append(step_track(helices[1], 10, 0))
+    clusters.append(step_track(helices[2], 3, -2))
+    pokes = [(tracks[0], poked.pack()), (tracks[1], narrow.pack()), (tracks[2], coupled.pack())]
+    return Case("store", clusters, pokes=pokes)
+
+
+def held_track(helix, **values):
+    """A track state at the helix's last cluster with the given covariance terms."""
+    track = flt.Track()
+    track.values.update(x0=4 * int(round(helix.y)), x1=4 * int(round(helix.z)), **values)
+    track.last_row = helix.row
+    track.hits = 9
+    return track
+
+
+def step_track(helix, offset_y, offset_z):
+    """The next cluster one row on from a held track, off its straight-line prediction."""
+    row = (helix.row + helix.direction) & 0xFF
+    return cluster_word(helix.track, row, False, int(round(helix.y)) + offset_y, int(round(helix.z)) + offset_z)
 
 
 def idle_case():
