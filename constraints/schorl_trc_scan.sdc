@@ -21,3 +21,13 @@ set_input_delay {*}$apb_edge -max $apb_scan_budget [get_ports {scan_in[16]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_edge -max $apb_scan_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[16]}]
+
+# FLOW ONLY
+# Without SIGNOFF_MODE the flow leaves scan_en free with one delay on each clock. Its pclk delay would
+# then be timed into clk flops and its clk delay into pclk flops, at the 1.1 ns spacing of the two
+# clocks' edges. No mode has that path: sign-off holds scan_en constant in function, and in shift both
+# clocks run at 100 MHz with scan_en settled for the whole shift.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+}
