@@ -101,8 +101,15 @@ Not checked
 -----------
 
 - No clock tree, routing, parasitic extraction or full sign-off of the top yet.
-- Five mutants survive within the bars (two in ``trc_recip``, one each in ``trc_scale``,
-  ``trc_prop`` and a clock gate of ``trc_row_store``). They need better tests.
+- Mutants: the first run left five survivors. The store case now writes two tracks over APB,
+  one whose predicted y variance is below 16 (the quantizer step mutant in ``trc_prop``) and one
+  with y-z cross terms so that the gain k21 is non-zero (the reciprocal table mutant). The run
+  then caught 28 of 30 and 19 of 20 in control. Three survive, and our reading of the RTL is that
+  none can reach a port. The gain store's row-3 shift enable stuck at 1 reloads row 3 from row 2,
+  which changes only at edge 23, so row 3 holds the same value. Bit 4 of a shift distance in the
+  second scale unit only moves the top twelve result bits between sign copies. The inverted
+  clock of one header-state capture gate stores the same value half a cycle early, and the packer
+  never loads that header on a capture edge. These are arguments, not proofs.
 
 .. image:: top-001.png
 

@@ -11,7 +11,7 @@ ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed
 
 ## Targets and results
 
-Figures are from commit 54883c1 and the runs named; `runs/runs.rst` lists every run.
+Figures are from commit 709ee9d and the runs named; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,7 +45,8 @@ Open, in the order we expect to take them:
   (listed in `signoff/pending`).
 - The cell count is about 60% over the plan (listed in `signoff/pending`). The lane count cannot
   bring it down, since six and seven lanes miss the throughput or the loop.
-- Five mutants survive within the bars and need better tests.
+- Three mutants survive (28 of 30 and 19 of 20 caught). Our reading of the RTL is that none of
+  them can change a port, but that is an argument, not a proof (top run 001).
 - Our own checks beyond the floorplan rules are not written yet: scan shift simulation through
   every chain, the four-state reset check in Icarus, flat timing across both levels, the SLVT
   share and IR split scripts, and the bus plan against the routed layout with `doc/bus_plan.rst`.
