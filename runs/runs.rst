@@ -57,3 +57,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 303 (placement estimate)
      - not routed
      - 23,113 (synthesized, macros included)
+   * - top-002
+     - schorl_trc
+     - 709ee9d
+     - placement repair, early sign-off
+     - +14.6
+     - 0
+     - +15.3 (ideal clocks)
+     - 701 (placement estimate)
+     - not routed
+     - 23,113 (synthesized, macros included)

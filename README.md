@@ -7,7 +7,7 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![placed top: SRAMs blue, lanes orange, cells green](runs/top-001.png)
+![placed top: SRAMs blue, lanes orange, cells green](runs/top-002.png)
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Figures are from commit 709ee9d and the runs named; `runs/runs.rst` lists every 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -84.2 ps at one endpoint after global placement | lane-003, top-001 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top +14.6 ps after placement and its setup repair, before the tree | lane-003, top-002 |
 | hold at FF | met | lane +14.9 ps; top not routed | lane-003 |
 | throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
@@ -41,12 +41,14 @@ Open, in the order we expect to take them:
 
 - The top has not been through clock tree, routing or full sign-off, so its setup, hold, IR drop,
   DRC and LVS are unknown. `make signoff` signs off the lane only.
-- Setup at placement misses by 84 ps at one endpoint, the return-path sum of a lane's product
-  (listed in `signoff/pending`).
+- Setup after placement repair has only +14.6 ps of margin before the tree, and the placement's
+  congestion estimate (701 over 6% of tiles) has not been checked by global routing.
 - The cell count is about 60% over the plan (listed in `signoff/pending`). The lane count cannot
   bring it down, since six and seven lanes miss the throughput or the loop.
 - Three mutants survive (28 of 30 and 19 of 20 caught). Our reading of the RTL is that none of
   them can change a port, but that is an argument, not a proof (top run 001).
+- The `[power]` source points in `signoff/schorl_trc.toml` were set for an earlier outline and must
+  follow the present M7 straps before the top's IR run.
 - Our own checks beyond the floorplan rules are not written yet: scan shift simulation through
   every chain, the four-state reset check in Icarus, flat timing across both levels, the SLVT
   share and IR split scripts, and the bus plan against the routed layout with `doc/bus_plan.rst`.
