@@ -1,5 +1,3 @@
-"""Bit-accurate reference model of the schorl-TRC track filter."""
-
 WIDTH = 20
 MAX_ROW_STEP = 15
 QMAX = 127

@@ -1,5 +1,3 @@
-"""Bit-accurate model of the schorl-TRC record format, rANS coders, frames and decoder."""
-
 from trc_filter import KIND_CODED, KIND_RAW, KIND_BYPASS, Filter, initial_track, refit, Track
 
 SCALE_BITS = 12

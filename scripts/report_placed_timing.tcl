@@ -1,5 +1,4 @@
-# SLOW-CORNER TIMING OF A PLACED DATABASE
-# Usage: openroad -exit scripts/report_placed_timing.tcl with PLACED_ODB, LANE_VIEWS and SIGNOFF_MODE set.
+# LIBRARIES AT SS
 set platform /opt/orfs/flow/platforms/asap7
 foreach library [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*] \
                         [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*]] {

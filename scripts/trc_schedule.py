@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Static modulo schedule of the array terms, its proof, and the generated SystemVerilog package."""
-
 import argparse
 import math
 import random

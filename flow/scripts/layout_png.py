@@ -1,5 +1,3 @@
-"""Draw the routing of a GDS as a small PNG for a run record."""
-
 import argparse
 
 import klayout.lay as lay

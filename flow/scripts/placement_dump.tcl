@@ -1,5 +1,3 @@
-# BOXES OF A PLACED DATABASE FOR ITS PICTURE
-# Writes die, macros, standard cells and pins, one box a line in um, to PLACEMENT_DUMP.
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,5 +1,3 @@
-"""Draw a placed database's macros, cell density and pins as a small PNG for a run record."""
-
 import argparse
 
 import klayout.db as db
