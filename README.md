@@ -63,7 +63,8 @@ The test command, which CI runs through `.ci/run`, is
 It regenerates the schedule package and the test cases and compares them with the committed
 files, runs `signoff run --only lock,design,bench,mutants` on both levels, builds the lane to its views and
 the top through global placement, runs `signoff run --early` on both placed databases, and holds
-the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`).
+the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`). From an empty
+build folder it took 22.5 minutes on this machine (15 cores) at commit 709ee9d.
 
 | target | what it builds |
 |---|---|
