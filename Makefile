@@ -6,7 +6,7 @@ LANES ?= 8
 include flow/lane.mk
 include flow/top.mk
 
-.PHONY: test ci generated schedule cases function coverage early check-floorplan signoff clean
+.PHONY: test ci generated schedule cases function early check-floorplan signoff clean
 
 # CI
 test: generated function early check-floorplan
@@ -29,12 +29,8 @@ cases:
 
 # FUNCTION
 function:
-	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/lane-function
-	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/top-function
-
-coverage:
-	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/lane-coverage
-	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/top-coverage
+	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/lane-function
+	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/top-function
 
 # CONSTRAINTS AND PLACEMENT
 early: lane-views top-place

@@ -30,4 +30,10 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[16]}]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+
+  # The flow times clk at 900 MHz only. scan_en changes only while clk runs at the 10 ns shift period,
+  # so its setup is checked nine core periods on, and its hold at the usual edge. Sign-off times it at
+  # 10 ns in shift mode and holds it at 0 in function mode.
+  set_multicycle_path -setup 9 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 8 -from [get_ports scan_en] -to [get_clocks clk]
 }

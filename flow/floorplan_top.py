@@ -181,6 +181,15 @@ def plan(args):
     bank_y[1] = snap_down(bank_y[0] - 2 * HALO - track_h, ROW)
     field_bottom = bank_y[1] - HALO
 
+    # CHANNELS
+    # Column 0's slice registers sit in the west column's rows beside it, and each mirrored pair's
+    # registers in the channel that both pairs' pins face.
+    field_rows = (bank_y[1], bank_y[0] + track_h)
+    channels = {0: (core_left, field_rows[0], column_x[0] - HALO, field_rows[1])}
+    for column in range(1, COLUMNS, 2):
+        channels[(column + 1) // 2] = (column_x[column] + track_w + HALO, field_rows[0],
+                                       column_x[column + 1] - HALO, field_rows[1])
+
     # FIELD ROW WIDTH
     overhang = max(0.0, corridor[1] - field[1]) + max(0.0, field[0] - corridor[0])
     field_row = west_width + (field[1] - field[0]) + overhang + east_width
@@ -274,6 +283,7 @@ def plan(args):
                    for context in range(2) for table_set in range(2)},
         "staging": (staging_x, staging_y, "R0"),
         "lane_sites": {lane: (lane_x[lane], lane_y, "R0") for lane in range(lanes)},
+        "channels": channels,
         "fences": {"station1": (corridor[0], core_top - station_height, corridor[1], core_top),
                    "station2": (corridor[0], core_bottom, corridor[1], core_bottom + station_height)},
         "m7": (strap_offset, M7_STRAP_PITCH, M7_STRAP_WIDTH, M7_STRAP_SPACING),
@@ -325,6 +335,10 @@ def write(result, out):
     lines.append("# STATION FENCES")
     for name, box in result["fences"].items():
         lines.append(f"dict set floorplan_fences {name} {tcl_box(box)}")
+    lines.append("")
+    lines.append("# SLICE REGISTER CHANNELS")
+    for channel, box in sorted(result["channels"].items()):
+        lines.append(f"dict set floorplan_channels {channel} {tcl_box(box)}")
     lines.append("")
     lines.append("# M7 STRAPS: offset pitch width spacing")
     lines.append(f"set floorplan_m7_straps {tcl_box(result['m7'])}")

@@ -14,24 +14,30 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	LANE_VIEWS=$(LANE_VIEWS) TOP_FLOORPLAN=$(TOP_FLOORPLAN)
 
-.PHONY: top-inputs top-synth top-floorplan top-place
+.PHONY: top-inputs top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 # INPUT CONTENT
-# As for the lane: stages are kept while the content of their inputs, the lane's views included, is unchanged.
-TOP_INPUTS = flow/top.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
-	$(sort $(wildcard constraints/schorl_trc*.sdc)) $(sort $(wildcard flow/scripts/*_top.tcl)) \
-	flow/scripts/scan_swap.tcl $(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib \
-	$(LANE_VIEWS)/trc_mac_lane_fast.lib
+# As for the lane, stages are kept while the content of their inputs is unchanged. The placement stages
+# hang on the front inputs, the lane's views among them, and the clock tree and routing on the back inputs too.
+TOP_FRONT_INPUTS = flow/top.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
+	$(sort $(wildcard constraints/schorl_trc*.sdc)) flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
+	flow/scripts/tapcell_top.tcl flow/scripts/pdn_top.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch_top.tcl \
+	$(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib $(LANE_VIEWS)/trc_mac_lane_fast.lib
+TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_cts_top.tcl \
+	flow/scripts/post_cts_top.tcl flow/scripts/clock_balance_top.tcl
 
 top-inputs: lane-views
 	mkdir -p $(TOP_WORK)
-	cat $(TOP_INPUTS) | sha256sum > $(TOP_WORK)/inputs.new
-	if cmp -s $(TOP_WORK)/inputs.new $(TOP_WORK)/inputs.sha; then \
-		stamp=$$(date +%s); find $(TOP_WORK) -type f -exec touch -d @$$stamp {} +; \
-	else \
+	cat $(TOP_FRONT_INPUTS) | sha256sum > $(TOP_WORK)/front.new
+	cat $(TOP_WORK)/front.new $(TOP_BACK_INPUTS) | sha256sum > $(TOP_WORK)/back.new
+	if ! cmp -s $(TOP_WORK)/front.new $(TOP_WORK)/front.sha; then \
 		rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_FLOORPLAN); \
-		mv $(TOP_WORK)/inputs.new $(TOP_WORK)/inputs.sha; \
+	elif ! cmp -s $(TOP_WORK)/back.new $(TOP_WORK)/back.sha; then \
+		rm -f $(TOP_RESULTS)/[456]_* $(TOP_WORK)/logs/asap7/schorl_trc/base/[456]_* $(TOP_REPORTS)/[456]_*; \
 	fi
+	mv $(TOP_WORK)/front.new $(TOP_WORK)/front.sha
+	mv $(TOP_WORK)/back.new $(TOP_WORK)/back.sha
+	stamp=$$(date +%s); find $(TOP_WORK) -type f -exec touch -d @$$stamp {} +
 
 top-synth: top-inputs
 	$(TOP_MAKE) synth
@@ -48,3 +54,18 @@ top-floorplan: top-synth
 # Setup repair right after placement, so that the tree starts from met paths.
 top-place: top-floorplan
 	$(TOP_MAKE) place place_repair_timing
+
+# The tree starts from the repaired placement, which the flow's clock-tree step reads under the name 3_place.
+top-cts: top-place
+	cmp -s $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb || \
+		cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_MAKE) cts
+
+top-grt: top-cts
+	$(TOP_MAKE) grt
+
+top-route: top-grt
+	$(TOP_MAKE) route
+
+top-final: top-route
+	$(TOP_MAKE) finish

@@ -1,14 +1,14 @@
-# SRAM CLOCK PINS OFF THE MACRO TREE
-# The tree builder puts SRAMs on a macro tree of their own, which clocked them well ahead of the flops.
-# Their clock pins are taken off clk here and hung on the register tree's leaves after it is built.
+# LANE AND SRAM CLOCK PINS OFF THE TREE
+# The tree builder puts lanes and SRAMs on a macro tree of their own, which clocked them well ahead of
+# the flops. Their clock pins are taken off clk here and hung on the built tree by clock_balance_top.tcl.
 set block [ord::get_db_block]
 set parked 0
 foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(fakeram|trc_mac_lane$)} [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
     incr parked
   }
 }
-utl::info FLW 951 "pre_cts_top: $parked SRAM clock pins taken off the tree"
+utl::info FLW 951 "pre_cts_top: $parked lane and SRAM clock pins taken off the tree"

@@ -2,6 +2,8 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
 LANE_VIEWS ?= $(TOP_ROOT)/build/lane/views
 TOP_FLOORPLAN ?= $(TOP_ROOT)/build/top/floorplan
+export TOP_SCRIPTS_DIR = $(TOP_SCRIPTS)
+export LANE_VIEWS
 
 # DESIGN
 export PLATFORM = asap7
@@ -53,10 +55,7 @@ export PLACE_DENSITY = 0.62
 # stitched once the cells have their global places.
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch_top.tcl
 
-# CLOCK TREE AND REPAIR
-export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts_top.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts_top.tcl
+# REPAIR MARGINS
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
@@ -64,6 +63,10 @@ export HOLD_SLACK_MARGIN = 15
 # The stock metrics reports take minutes a stage at this size.
 export SKIP_REPORT_METRICS = 1
 
-# ROUTING
+# ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE AND ROUTING
+# The stages after placement take their settings from a file of their own, so that a change there keeps placement.
+include $(TOP_ROOT)/flow/top/backend.mk
