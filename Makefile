@@ -6,7 +6,8 @@ LANES ?= 8
 include flow/lane.mk
 include flow/top.mk
 
-.PHONY: test ci generated schedule cases function early check-floorplan signoff clean
+.PHONY: test ci generated schedule cases function early check-floorplan signoff signoff-lane signoff-top checks \
+	scan-shift reset-x flat-timing vt-share start-utilization ir-split bus-plan clean
 
 # CI
 test: generated function early check-floorplan
@@ -40,10 +41,48 @@ early: lane-views top-place
 check-floorplan: top-place
 	$(PYTHON) scripts/check_floorplan.py --odb $(TOP_RESULTS)/3_6_place_repair_timing.odb --config flow/top/config.mk \
 		--floorplan $(TOP_FLOORPLAN) --out build/check-floorplan
+	diff -u signoff/schorl_trc.power.toml $(TOP_FLOORPLAN)/power.toml
 
 # SIGN-OFF
-signoff: lane-views
+# Every level is rebuilt to GDS, signed off, and held to the project's own checks. Run it as make -k signoff,
+# so that one failure does not hide the others.
+signoff: signoff-lane signoff-top checks
+
+signoff-lane: lane-views
 	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS)
 
+signoff-top: lane-views top-final
+	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS)
+
+# OWN CHECKS
+checks: scan-shift reset-x flat-timing vt-share start-utilization ir-split bus-plan
+
+scan-shift: lane-views top-final
+	$(PYTHON) scripts/scan_shift.py $(LANE_RESULTS)/6_final.v --out build/scan-shift/lane
+	$(PYTHON) scripts/scan_shift.py $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v --out build/scan-shift/top
+
+reset-x: lane-views top-synth
+	$(PYTHON) scripts/reset_x.py gate $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/6_final.v --out build/reset-x/gate
+	$(PYTHON) scripts/reset_x.py rtl --out build/reset-x/rtl
+
+flat-timing: lane-views top-final
+	$(PYTHON) scripts/flat_timing.py --out build/flat-timing/top
+
+vt-share: lane-views top-final
+	$(PYTHON) scripts/vt_share.py
+
+start-utilization: top-floorplan
+	$(PYTHON) scripts/start_utilization.py
+
+# The IR split reads the sign-off reports of both levels.
+ir-split:
+	$(PYTHON) scripts/ir_split.py --lane build/signoff/trc_mac_lane/report.json --top build/signoff/schorl_trc/report.json
+
+# The plan names the top run that it comes from, as listed in runs/runs.rst.
+TOP_RUN ?= unrecorded
+bus-plan: top-final
+	$(PYTHON) scripts/bus_plan.py --run $(TOP_RUN)
+
 clean:
-	rm -rf build/lane build/top build/signoff build/generated build/check-floorplan
+	rm -rf build/lane build/top build/signoff build/generated build/check-floorplan build/scan-shift build/reset-x \
+		build/flat-timing build/vt-share build/start-utilization build/ir-split build/bus-plan

@@ -7,11 +7,9 @@ TOP_FLOORPLAN = $(TOP_WORK)/floorplan
 LANE_VIEWS ?= $(CURDIR)/build/lane/views
 LANE_REPORTS ?= $(CURDIR)/build/lane/reports/asap7/trc_mac_lane/base
 
-# DFFHQx4 has no scan twin, and the platform's config.mk overwrites DONT_USE_CELLS unless make gets it here.
-# RVT is read only for the clock gate that the wrapper names.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+include flow/top/command.mk
 TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-	WORK_HOME=$(TOP_WORK) NUM_CORES=8 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	LANE_VIEWS=$(LANE_VIEWS) TOP_FLOORPLAN=$(TOP_FLOORPLAN)
 
 .PHONY: top-inputs top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -19,7 +17,7 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 # INPUT CONTENT
 # As for the lane, stages are kept while the content of their inputs is unchanged. The placement stages
 # hang on the front inputs, the lane's views among them, and the clock tree and routing on the back inputs too.
-TOP_FRONT_INPUTS = flow/top.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
+TOP_FRONT_INPUTS = flow/top/command.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
 	$(sort $(wildcard constraints/schorl_trc*.sdc)) flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
 	flow/scripts/tapcell_top.tcl flow/scripts/pdn_top.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch_top.tcl \
 	$(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib $(LANE_VIEWS)/trc_mac_lane_fast.lib

@@ -1,4 +1,4 @@
-include = "signoff/schorl_trc.limits.toml"
+include = ["signoff/schorl_trc.limits.toml", "signoff/schorl_trc.power.toml"]
 design = "designs/schorl_trc.json"
 patience = 4
 
@@ -79,11 +79,9 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement; the RTL ties scan_out low"
 
 # POWER
+# The sources are generated with the floorplan into signoff/schorl_trc.power.toml.
 [power]
 mode = "func"
-# The chip's M8 straps, assumed 50.4 um apart, cross the M7 strap pairs of the present outline.
-sources.VDD = [["M7", 13.760, 25.2], ["M7", 13.760, 75.6], ["M7", 13.760, 126.0], ["M7", 64.160, 25.2], ["M7", 64.160, 75.6], ["M7", 64.160, 126.0], ["M7", 114.560, 25.2], ["M7", 114.560, 75.6], ["M7", 114.560, 126.0], ["M7", 164.960, 25.2], ["M7", 164.960, 75.6], ["M7", 164.960, 126.0], ["M7", 215.360, 25.2], ["M7", 215.360, 75.6], ["M7", 215.360, 126.0], ["M7", 265.760, 25.2], ["M7", 265.760, 75.6], ["M7", 265.760, 126.0]]
-sources.VSS = [["M7", 12.216, 25.2], ["M7", 12.216, 75.6], ["M7", 12.216, 126.0], ["M7", 62.616, 25.2], ["M7", 62.616, 75.6], ["M7", 62.616, 126.0], ["M7", 113.016, 25.2], ["M7", 113.016, 75.6], ["M7", 113.016, 126.0], ["M7", 163.416, 25.2], ["M7", 163.416, 75.6], ["M7", 163.416, 126.0], ["M7", 213.816, 25.2], ["M7", 213.816, 75.6], ["M7", 213.816, 126.0], ["M7", 264.216, 25.2], ["M7", 264.216, 75.6], ["M7", 264.216, 126.0]]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x32 = 1.0
 macro_mw.fakeram7_64x256 = 4.0
