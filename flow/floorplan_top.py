@@ -18,6 +18,9 @@ M4_OFFSET = 0.012
 # PLAN
 UTILIZATION = 0.52              # synthesized cells of both levels and SRAMs over the core
 ASPECT = 1.6                    # east-west over north-south
+
+# The core that the starting utilization gave at RTL freeze (23,128.8 um2 over 0.52). Later synthesis keeps it.
+FROZEN_CORE = (266.598, 166.860)
 CORE_MARGIN = 1.08              # die edge to core, on every side
 HALO = 1.08                     # rows kept clear around every macro
 CHANNEL_ROWS = 14.04            # shortest row that keeps taps and slice registers
@@ -141,6 +144,8 @@ def plan(args):
     # OUTLINE
     core_height = snap_up(math.sqrt(core_area / args.aspect), ROW)
     core_width = snap_up(core_area / core_height, SITE)
+    if not args.unfrozen:
+        core_width, core_height = FROZEN_CORE
     die_width = core_width + 2 * CORE_MARGIN
     die_height = core_height + 2 * CORE_MARGIN
     core_left = CORE_MARGIN
@@ -187,11 +192,15 @@ def plan(args):
     # CHANNELS
     # Column 0's slice registers sit in the west column's rows beside it, and each mirrored pair's
     # registers in the channel that both pairs' pins face.
+    # The legalizer needs a region's edges on the site and row grid, one site clear of the halos.
+    def region(x0, y0, x1, y1):
+        return (snap_up(x0 + SITE, SITE), snap_up(y0, ROW), snap_down(x1 - SITE, SITE), snap_down(y1, ROW))
+
     field_rows = (bank_y[1], bank_y[0] + track_h)
-    channels = {0: (core_left, field_rows[0], column_x[0] - HALO, field_rows[1])}
+    channels = {0: region(core_left, field_rows[0], column_x[0] - HALO, field_rows[1])}
     for column in range(1, COLUMNS, 2):
-        channels[(column + 1) // 2] = (column_x[column] + track_w + HALO, field_rows[0],
-                                       column_x[column + 1] - HALO, field_rows[1])
+        channels[(column + 1) // 2] = region(column_x[column] + track_w + HALO, field_rows[0],
+                                             column_x[column + 1] - HALO, field_rows[1])
 
     # FIELD ROW WIDTH
     overhang = max(0.0, corridor[1] - field[1]) + max(0.0, field[0] - corridor[0])
@@ -384,6 +393,8 @@ def main():
     parser.add_argument("--platform-dir", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--aspect", type=float, default=ASPECT)
+    parser.add_argument("--unfrozen", action="store_true",
+                        help="size the core from the synthesized areas instead of the outline frozen at RTL freeze")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
