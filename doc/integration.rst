@@ -9,8 +9,25 @@ signed off.
 Outline and pins
 ----------------
 
-The block is a rectangle of 268.8 x 169.0 um with its long side east-west. The outline follows from
-a starting utilization of 52% and is fixed at RTL freeze, which has not been declared yet.
+The block is a rectangle of 268.758 x 169.020 um with its long side east-west, and its core is
+266.598 x 166.860 um inside a 1.08 um margin. The outline was fixed at RTL freeze from a starting
+utilization of 52%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized standard cells of the top
+     - 7,298.0
+   * - synthesized standard cells of 8 lanes (379.9 each)
+     - 3,039.2
+   * - 14 ``fakeram_256x64``, 4 ``fakeram7_256x32``, 1 ``fakeram7_64x256``
+     - 12,792.0
+   * - total
+     - 23,129.2
+   * - core at 52%, aspect 1.6, rounded up to rows and sites
+     - 44,484.5 (52.0%)
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +60,12 @@ Power
 The block routes on M1 to M7 and leaves M8 and M9 to the chip. Its supply pins are pairs of M7
 straps (VDD and VSS, 0.544 um wide, 1.0 um apart) at a pitch of 50.4 um, with the gap between two
 pairs centred on the corridor. The chip's M8 straps are expected to drop onto them. The block's
-share of the 3% static drop is 2.5%, of which the lane takes 0.5%. The sign-off IR run takes its
-sources where M8 straps 50.4 um apart would cross our M7 straps; those points were set for an
-earlier outline and must be moved to the present straps before the top's full sign-off.
+share of the 3% static drop is 2.5% at the top level and 0.5% inside a lane. We assume the chip's
+M8 straps run east-west 50.4 um apart, the first 25.2 um above the block's south edge, and that each
+drops onto every M7 strap of its own supply that it crosses. The sign-off IR run takes those
+crossings as its sources. ``flow/floorplan_top.py`` writes them with the floorplan into
+``signoff/schorl_trc.power.toml``, and CI compares that file with the one generated from the
+present straps. Within each pair VSS lies west of VDD.
 
 Clocks and resets
 -----------------
@@ -53,8 +73,14 @@ Clocks and resets
 ``clk`` and ``pclk`` are asynchronous. Both resets are asserted asynchronously and synchronized
 inside the block, with the minimum lengths given in the specification. Port budgets count from the
 mean clock arrival at the port registers, so the chip's clock tree should present ``clk`` to the
-block with a latency close to its neighbours'. The lane adds 97 ps of its own clock latency at SS
-and 60 ps at FF.
+block with a latency close to its neighbours'. The lane's Liberty view gives its own insertion
+delay (62 to 80 ps at SS, 39 to 55 ps at FF).
+
+The top's tree is built by the flow's tree builder and then adjusted by
+``flow/scripts/clock_balance_top.tcl``. The builder puts the 98 clock gates on a tree of their own
+and does not count their branches when it balances that tree against the ungated flops, so the
+script moves late gates to earlier leaves and hangs the lanes (ahead by their insertion delay) and
+the SRAMs on leaves of the ungated flops' tree.
 
 Scan
 ----

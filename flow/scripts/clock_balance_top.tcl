@@ -91,7 +91,7 @@ foreach net $tree_nets {
 # counting a picosecond for each micron of new wire, and never a net that is already 10 ps later than
 # wanted. With no such net in reach it takes the nearest leaf. Only leaves take new pins, because a pin
 # on a trunk net slows every flop below it. The leaves of the gates' tree are the early ones.
-proc best_net {candidates x y wanted {pattern clknet_leaf_*} {reach 40.0}} {
+proc best_net {candidates x y wanted {pattern clknet_leaf_*} {reach 40.0} {fallback 1}} {
   set best ""
   set best_cost inf
   set nearest ""
@@ -114,7 +114,27 @@ proc best_net {candidates x y wanted {pattern clknet_leaf_*} {reach 40.0}} {
       set best [list $net $arrival $distance]
     }
   }
-  return [expr {$best ne "" ? $best : $nearest}]
+  if {$best eq "" && $fallback} {
+    return $nearest
+  }
+  return $best
+}
+
+# A gate takes a leaf within 80 um, or any net of the tree within 20 um, whichever comes nearer its
+# aim. One pin that close adds little to a trunk net.
+proc best_gate_net {candidates x y wanted} {
+  set choices {}
+  foreach choice [list [best_net $candidates $x $y $wanted clknet_leaf_* 80.0 0] \
+                       [best_net $candidates $x $y $wanted * 20.0 0]] {
+    if {$choice ne ""} {
+      lassign $choice net arrival distance
+      lappend choices [list [expr {abs($wanted - $arrival) + $distance}] $choice]
+    }
+  }
+  if {![llength $choices]} {
+    return {}
+  }
+  lindex [lsort -real -index 0 $choices] 0 1
 }
 
 proc move_clock_pin {iterm net} {
@@ -148,6 +168,9 @@ if {$lane_insertion eq ""} {
 # Lanes aim their flops at the mean. An SRAM samples at its pin and takes a leaf of the ungated flops'
 # tree. New wire adds delay of its own, so every pin is measured again after a pass with fresh
 # parasitics and moved again, in at most three passes, until it lies within 20 ps of its aim.
+# SRAMs aim 40 ps ahead of the flops. Their pins need 50 ps of hold, their read data leaves 218 ps
+# after the clock, and a new pin on a leaf lands later than the leaf's driver.
+set sram_lead 40.0
 set hung {}
 set wanted {}
 foreach inst [$block getInsts] {
@@ -157,7 +180,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 965 "clock_balance_top: [$inst getName] is still on [[[$inst findITerm clk] getNet] getName]"
   }
   lappend hung $inst
-  dict set wanted $inst [expr {$master eq "trc_mac_lane" ? $target - $lane_insertion : $target}]
+  dict set wanted $inst [expr {$master eq "trc_mac_lane" ? $target - $lane_insertion : $target - $sram_lead}]
 }
 
 proc place_of {iterm} {
@@ -175,7 +198,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set late [expr {[gated_arrival $gate] - $target}]
     if {$late <= 30.0} continue
     set now [clock_arrival $clock_pin]
-    lassign [best_net $candidates {*}[place_of $clock_pin] [expr {$now - $late}]] net arrival distance
+    set net ""
+    lassign [best_gate_net $candidates {*}[place_of $clock_pin] [expr {$now - $late}]] net arrival distance
     if {$net eq "" || $net eq [$clock_pin getNet] || $arrival >= $now - 10.0} continue
     move_clock_pin $clock_pin $net
     dict set moved_gates $gate 1
@@ -185,7 +209,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach inst $hung {
     set clock_pin [$inst findITerm clk]
     set lane [expr {[[$inst getMaster] getName] eq "trc_mac_lane"}]
-    set aim [expr {$lane ? $target - $lane_insertion : $target}]
+    set aim [expr {$lane ? $target - $lane_insertion : $target - $sram_lead}]
     if {[$clock_pin getNet] ne "NULL"} {
       set error [expr {[clock_arrival $clock_pin] - $aim}]
       if {abs($error) <= 20.0} continue
@@ -212,7 +236,7 @@ set target [mean [lmap iterm $ungated_pins {clock_arrival $iterm}]]
 foreach inst $hung {
   set clock_pin [$inst findITerm clk]
   set lane [expr {[[$inst getMaster] getName] eq "trc_mac_lane"}]
-  set aim [expr {$lane ? $target - $lane_insertion : $target}]
+  set aim [expr {$lane ? $target - $lane_insertion : $target - $sram_lead}]
   utl::info FLW 969 [format "clock_balance_top: %s on %s, %+.1f ps from its aim" \
     [$inst getName] [[$clock_pin getNet] getName] [expr {[clock_arrival $clock_pin] - $aim}]]
 }
@@ -223,7 +247,12 @@ foreach gate $gates {
   set nets {}
   set sinks {}
   walk_tree [[$gate findITerm GCLK] getNet] nets sinks
-  lappend gated_means [mean [lmap iterm $sinks {clock_arrival $iterm}]]
+  set gated_mean [mean [lmap iterm $sinks {clock_arrival $iterm}]]
+  lappend gated_means $gated_mean
+  if {$gated_mean > $target + 30.0} {
+    utl::info FLW 971 [format "clock_balance_top: %s still %.1f ps late, clock pin on %s" \
+      [$gate getName] [expr {$gated_mean - $target}] [[[$gate findITerm CLK] getNet] getName]]
+  }
 }
 set ungated [lmap iterm $ungated_pins {clock_arrival $iterm}]
 set target [mean $ungated]

@@ -69,31 +69,3 @@ dict for {station count} $members {
     utl::error FLW 932 "macros_top: $count flops for $station, 288 planned"
   }
 }
-
-# SLICE REGISTERS
-# Each column's read and write slice registers are held in the channel that its SRAMs' pins face, so
-# that the state bus leaves the field through the channels. Column 0 faces the west column's rows,
-# which the ingest logic fills: a region there left the legalizer no site (DPL-0017), so column 0's
-# registers are placed freely.
-set channel_groups {}
-dict for {channel box} $floorplan_channels {
-  if {$channel == 0} continue
-  set region [odb::dbRegion_create $block channel$channel]
-  $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  dict set channel_groups $channel [odb::dbGroup_create $region channel$channel]
-}
-
-set slice_flops 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_track_store/g_column\[(\d+)\]\.column_(read|write)_q} $name -> column] || $column == 0} continue
-  [dict get $channel_groups [expr {($column + 1) / 2}]] addInst $inst
-  incr slice_flops
-}
-if {$slice_flops == 0} {
-  utl::error FLW 934 "macros_top: no slice register flops found"
-}
-utl::info FLW 933 "macros_top: $slice_flops slice register flops held in [dict size $channel_groups] channels"

@@ -53,7 +53,7 @@ export PDN_TCL = $(TOP_SCRIPTS)/pdn_top.tcl
 export PLACE_DENSITY = 0.62
 # Every pin is placed in the floorplan, so the flow skips its placement without pins, and the chains are
 # stitched once the cells have their global places.
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch_top.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/slice_registers_top.tcl
 
 # REPAIR MARGINS
 export SETUP_SLACK_MARGIN = 20

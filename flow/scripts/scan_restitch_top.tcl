@@ -1,0 +1,207 @@
+# SCAN CHAINS IN CLOCK-LEAF ORDER
+# The chains were stitched by location before the tree existed, so neighbours on a chain often sit on
+# leaves 40 to 150 ps apart, and each such link needs hold buffers in shift. Once the tree is built,
+# every chain keeps its flops, head and tail, and is reordered so that the flops of one leaf follow
+# each other: leaves in nearest-neighbour order from the chain's head, flops in nearest-neighbour
+# order within a leaf. Buffers that served only the old links are removed.
+set block [ord::get_db_block]
+
+proc is_scan_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+# The scan flop whose SI the net reaches, directly or through buffers, with the net at its SI.
+proc next_link {net buffers_name} {
+  upvar 1 $buffers_name buffers
+  set front [list $net]
+  for {set depth 0} {$depth < 50 && [llength $front]} {incr depth} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list $inst $current]
+        }
+        if {[is_buffer $inst] && [[$iterm getMTerm] getName] eq "A"} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend buffers $inst
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+
+# The pin that feeds a port: the input of the buffer chain in front of it, or the port itself.
+proc tail_pin {port} {
+  set pin $port
+  set net [$port getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
+  }
+}
+
+proc centre {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# Nearest-neighbour order of items {key x y} from a start point; returns the keys and the last point.
+proc tour {items x y} {
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $items {
+      lassign $item key ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $items $best] key x y
+    lappend order $key
+    set items [lreplace $items $best $best]
+  }
+  list $order $x $y
+}
+
+# CHAINS AS STITCHED
+set chains 17
+set total 0
+set all_buffers {}
+set links {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set lane [$block findInst "u_array/g_lane\\\[$chain\\\].u_lane"]
+  if {$lane ne "NULL"} {
+    set head [[$lane findITerm scan_out] getNet]
+    lassign [[$lane findITerm scan_out] getAvgXY] found start_x start_y
+  } else {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set head [$port getNet]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set start_x [$box xMin]
+    set start_y [$box yMin]
+  }
+  set flops {}
+  set first_net ""
+  set net $head
+  while {1} {
+    set link [next_link $net all_buffers]
+    if {![llength $link]} break
+    lassign $link flop si_net
+    if {$first_net eq ""} {
+      set first_net $si_net
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set tail [tail_pin [$block findBTerm "scan_out\[$chain\]"]]
+  if {[$tail getNet] ne $net} {
+    utl::error FLW 981 "scan_restitch_top: chain $chain does not end on scan_out\[$chain\]"
+  }
+  incr total [llength $flops]
+  lappend links [list $chain $first_net $tail $flops $start_x $start_y]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+if {$total != $scan_flops} {
+  utl::error FLW 982 "scan_restitch_top: the chains hold $total of $scan_flops scan flops"
+}
+
+# NEW ORDER
+set lengths {}
+foreach entry $links {
+  lassign $entry chain first_net tail flops x y
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    lappend groups [list $leaf {*}[centre $members]]
+  }
+  lassign [tour $groups $x $y] leaf_order x y
+  set order {}
+  foreach leaf $leaf_order {
+    set items {}
+    foreach flop [dict get $leaves $leaf] {
+      lappend items [list $flop {*}[$flop getLocation]]
+    }
+    lassign [tour $items $x $y] flop_order x y
+    lappend order {*}$flop_order
+  }
+
+  # A chain never ends on a synchronizer's first stage.
+  set last [lindex $order end]
+  if {[regexp {stage1_q|reset_next_n} [$last getName]] && [llength $order] > 1} {
+    set order [linsert [lrange $order 0 end-1] end-1 $last]
+  }
+
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+  }
+  set previous $first_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+  lappend lengths "[llength $order]/[dict size $leaves]"
+}
+
+# Buffers left without a load, and then the buffers in front of them
+set removed 0
+set remaining [lsort -unique $all_buffers]
+set found 1
+while {$found} {
+  set found 0
+  set kept {}
+  foreach buffer $remaining {
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    } else {
+      lappend kept $buffer
+    }
+  }
+  set remaining $kept
+}
+utl::info FLW 983 "scan_restitch_top: $total flops reordered by clock leaf, $removed buffers removed, flops/leaves by chain: $lengths"
