@@ -212,17 +212,26 @@ def plan(args):
         raise FloorplanError(f"field ends at {field[1]:.2f} um, inside the east column from {core_right - east_width:.2f}")
 
     # LANE ROW
-    # Lanes stand on the south edge, half of them each side of the corridor, one halo apart.
+    # Lanes stand on the south edge, half of them each side of the corridor, one halo apart. A lane's
+    # pins lie on its own M4 and M5 tracks, so its origin sits on the top's tracks as well as on the
+    # site and row grid: at half a track off, the router found no access to the lanes' scan_en pins
+    # (DRT-0073).
+    lane_grid_x = 0.432             # sites (0.054) and M5 tracks (0.048)
+    lane_grid_y = 2.160             # rows (0.270) and M4 tracks (0.048)
     lane_gap = HALO
     group = lanes // 2
-    lane_x = []
-    for lane in range(lanes):
-        if lane < group:
-            x = corridor[0] - HALO - (group - lane) * lane_w - (group - 1 - lane) * lane_gap
-        else:
-            x = corridor[1] + HALO + (lane - group) * (lane_w + lane_gap)
-        lane_x.append(snap_up(x, SITE) if lane >= group else snap_down(x, SITE))
-    lane_y = core_bottom
+    lane_x = [0.0] * lanes
+    x = corridor[0] - HALO
+    for lane in reversed(range(group)):
+        x = snap_down(x - lane_w, lane_grid_x)
+        lane_x[lane] = x
+        x -= lane_gap
+    x = corridor[1] + HALO
+    for lane in range(group, lanes):
+        x = snap_up(x, lane_grid_x)
+        lane_x[lane] = x
+        x += lane_w + lane_gap
+    lane_y = snap_up(core_bottom, lane_grid_y)
     lane_top = lane_y + lane_h + HALO
 
     # The east column's macros stand above the lane row, so the eastern lanes may reach under them

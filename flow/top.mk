@@ -23,7 +23,7 @@ TOP_FRONT_INPUTS = flow/top/command.mk flow/top/config.mk flow/floorplan_top.py 
 	$(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib $(LANE_VIEWS)/trc_mac_lane_fast.lib
 TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_cts_top.tcl \
 	flow/scripts/post_cts_top.tcl flow/scripts/clock_balance_top.tcl \
-	flow/scripts/scan_restitch_top.tcl
+	flow/scripts/scan_restitch_top.tcl flow/scripts/pre_grt_top.tcl
 
 top-inputs: lane-views
 	mkdir -p $(TOP_WORK)

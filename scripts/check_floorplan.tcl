@@ -8,6 +8,7 @@ if {[info exists ::env(CHECK_CONFIG)]} {
   set config_file $::env(CHECK_CONFIG)
 }
 set make_file flow/top.mk
+set command_file flow/top/command.mk
 set plan_file ""
 if {[info exists ::env(CHECK_FLOORPLAN)]} {
   set plan_file $::env(CHECK_FLOORPLAN)/floorplan.tcl
@@ -32,7 +33,7 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-foreach file [concat [list $odb_file $config_file $make_file] [expr {$plan_file eq "" ? {} : [list $plan_file]}]] {
+foreach file [concat [list $odb_file $config_file $make_file $command_file] [expr {$plan_file eq "" ? {} : [list $plan_file]}]] {
   if {![file readable $file]} {
     puts "FAIL cannot read $file"
     exit 1
@@ -54,7 +55,7 @@ proc um {value} {
 
 # FLOW SETTINGS
 set settings {}
-foreach file [list $config_file $make_file] {
+foreach file [list $config_file $make_file $command_file] {
   set channel [open $file]
   foreach line [split [string map {"\\\n" " "} [read $channel]] "\n"] {
     if {[regexp {^(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$} $line -> key value]} {
@@ -73,7 +74,8 @@ foreach {key expected} {MAX_ROUTING_LAYER M7 MIN_ROUTING_LAYER M2 CORNERS {slow 
 if {![dict exists $settings TOP_DONT_USE] || [lsearch [dict get $settings TOP_DONT_USE] DFFHQx4*] < 0} {
   fail "DFFHQx4 is not in the flow's DONT_USE_CELLS"
 }
-if {![dict exists $settings TOP_MAKE] || ![regexp {NUM_CORES=\d+} [dict get $settings TOP_MAKE]]} {
+if {![dict exists $settings TOP_MAKE] || ![regexp {NUM_CORES=\$\(TOP_CORES\)} [dict get $settings TOP_MAKE]]
+    || ![dict exists $settings TOP_CORES] || ![string is integer -strict [dict get $settings TOP_CORES]]} {
   fail "NUM_CORES is not pinned on make's command line"
 }
 

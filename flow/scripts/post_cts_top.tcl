@@ -8,7 +8,9 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# The back-end hold margin applies from here on. Hold repair may add buffers up to 40% of the cells.
+set ::env(HOLD_SLACK_MARGIN) $::env(BACK_HOLD_SLACK_MARGIN)
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,3 +4,10 @@ export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/rc_top.tcl
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts_top.tcl
+
+# HOLD MARGIN
+# Repair after the tree and after global routing keeps 5 ps of hold above the 8 ps uncertainty. The
+# placement stages keep the 15 ps of config.mk. With 15 ps here, hold repair ran into its limit of new
+# buffers (RSZ-0060) after 12,141 of them.
+export BACK_HOLD_SLACK_MARGIN = 5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt_top.tcl
