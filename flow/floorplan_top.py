@@ -231,7 +231,9 @@ def plan(args):
         x = snap_up(x, lane_grid_x)
         lane_x[lane] = x
         x += lane_w + lane_gap
-    lane_y = snap_up(core_bottom, lane_grid_y)
+    # Rows are left under the lanes. The tree builder set a clock buffer on a lane's south edge, and with
+    # no row within reach the legalizer could not place it (DPL-0036).
+    lane_y = snap_up(core_bottom + lane_grid_y, lane_grid_y)
     lane_top = lane_y + lane_h + HALO
 
     # The east column's macros stand above the lane row, so the eastern lanes may reach under them
