@@ -67,3 +67,23 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 701 (placement estimate)
      - not routed
      - 23,113 (synthesized, macros included)
+   * - top-003
+     - schorl_trc
+     - b4010fd
+     - clock tree, stopped in detailed placement (DPL-0036)
+     - -20.0 (flow, 20 ps margin)
+     - -98
+     - -240.8 (2,364 hold buffers)
+     - not routed
+     - not routed
+     - +4.6% over placement
+   * - top-004
+     - schorl_trc
+     - b64e015
+     - clock tree; global routing stopped in pin access (DRT-0073)
+     - +12.7 (flow view)
+     - 0
+     - -3.0 (9,557 hold buffers)
+     - not routed
+     - not routed
+     - +2.5% over placement

@@ -11,7 +11,14 @@ estimate_parasitics -placement
 # The back-end hold margin applies from here on. Hold repair may add buffers up to 40% of the cells.
 set ::env(HOLD_SLACK_MARGIN) $::env(BACK_HOLD_SLACK_MARGIN)
 repair_timing_helper -max_buffer_percent 40
-detailed_placement
+
+# Hold buffers crowd the SRAMs' pin edges, where the halos leave few rows, and 552 of them found no
+# site within the legalizer's default reach. They may move further, which only adds delay to paths
+# that needed it.
+if {[catch {detailed_placement -max_displacement {1000 300}} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_error.odb
+  error "post_cts_top: detailed placement failed: $message"
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
