@@ -9,8 +9,8 @@ the lane flow also writes a typical Liberty view, which the top's typical corner
 the whole sign-off on the routed lane and recorded its figures::
 
     make lane-views
-    signoff run signoff/trc_mac_lane.toml -j 4 --out build/signoff/lead-lane-full
-    signoff run signoff/trc_mac_lane.toml -j 4 --record --out build/signoff/lead-lane-record
+    signoff run signoff/trc_mac_lane.toml -j 4 --out build/signoff/lane-full
+    signoff run signoff/trc_mac_lane.toml -j 4 --record --out build/signoff/lane-record
 
 The first run failed only on ``record``, because ``runs/signoff.csv`` had no row yet. The second
 wrote the rows and gave::

@@ -6,7 +6,7 @@ only the lane's die from 19.44 x 38.88 um to 17.28 x 43.74 um, with the same are
 still on the north edge, and ran the lane flow and its whole sign-off again::
 
     make lane-views
-    signoff run signoff/trc_mac_lane.toml -j 3 --record --out build/signoff/lead-lane-record2
+    signoff run signoff/trc_mac_lane.toml -j 3 --record --out build/signoff/lane-record2
 
 The verdict::
 
