@@ -87,3 +87,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - not routed
      - not routed
      - +2.5% over placement
+   * - top-005
+     - schorl_trc
+     - 569ff8d
+     - global routing, stopped with overflow
+     - +11.4 (flow view)
+     - 0
+     - -3.4 (11,089 hold buffers)
+     - 60,068 (scratch, 3 iterations)
+     - not routed
+     - +2.9% over placement

@@ -69,3 +69,25 @@ dict for {station count} $members {
     utl::error FLW 932 "macros_top: $count flops for $station, 288 planned"
   }
 }
+
+# The scan flops have only QN, so synthesis puts an inverter behind each station. Each joins the fence of
+# the flop that drives it, or station 1's when a port does. Left out, they were placed 50 um west of the
+# corridor and pulled all 288 bits across the field (top run 005).
+set inverters 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_passthru/* $name] || [[$inst getMaster] isSequential]} continue
+  set station station1
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    foreach source [[$term getNet] getITerms] {
+      if {[$source isOutputSignal] && [string match u_passthru/* [[$source getInst] getName]]
+          && ![string match *station1_q* [[$source getInst] getName]]} {
+        set station station2
+      }
+    }
+  }
+  [dict get $groups $station] addInst $inst
+  incr inverters
+}
+utl::info FLW 935 "macros_top: $inverters pass-through inverters held with their stations"

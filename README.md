@@ -7,52 +7,72 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![placed top: SRAMs blue, lanes orange, cells green](runs/top-002.png)
+![top after the clock tree: SRAMs blue, lanes orange, cells green](runs/top-005.png)
 
 ## Targets and results
 
-Figures are from commit 709ee9d and the runs named; `runs/runs.rst` lists every run.
+Figures are from commit 569ff8d and the runs named; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top +14.6 ps after placement and its setup repair, before the tree | lane-003, top-002 |
-| hold at FF | met | lane +14.9 ps; top not routed | lane-003 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top +11.4 ps in the flow's view after the clock tree (placement parasitics) | lane-003, top-005 |
+| hold at FF | met | lane +14.9 ps; top -3.4 ps in the flow's view after the clock tree, 11,089 hold buffers | lane-003, top-005 |
 | throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
 | pass-through | exactly 2 cycles, bit-exact | 2, every cycle of random data | `make function` |
-| SLVT share | at most 32% of cells | 0% in both levels (LVT, RVT clock gates) | synthesis |
-| starting utilization | 52% | 52.0% sets the 268.8 x 169.0 um outline | top-001 |
-| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.127%; top not run | lane-003 |
+| SLVT share | at most 32% of cells | 0% (LVT cells, RVT clock gates and hold buffers) | `scripts/vt_share.py` on the placed top |
+| starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
+| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run | lane sign-off rerun this session (lane inputs as at 534aeaa) |
 | cell count | about 50,000 | 80,210 (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top placed, not signed off | lane-003 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top not routed | lane sign-off rerun this session (lane inputs as at 534aeaa) |
+
+## RTL freeze
+
+RTL freeze is declared on the RTL of commit e6a9699, which has not changed since. None of the runs
+since then called for an RTL change: every failure was in the flow (clock tree, placement regions,
+pin access, legalization). The outline that the 52% starting utilization gives is fixed in
+`flow/floorplan_top.py` (commit 126af3e):
+
+| item | area (um2) |
+|---|---|
+| synthesized cells of the top | 7,298.0 |
+| synthesized cells of 8 lanes | 3,039.2 |
+| 19 SRAMs | 12,792.0 |
+| total | 23,129.2 |
+| core at 52%, 1.6:1, rounded to rows and sites: 266.598 x 166.860 um | 44,484.5 (51.99%) |
+
+The die is 268.758 x 169.020 um with a 1.08 um margin, and both levels are built on it: the lane
+keeps its own 17.28 x 43.74 um outline, which the top's area already counts. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-The design is **not signed off**. Closed so far:
+The design is **not signed off**. Closed:
 
-- The lane `trc_mac_lane` is routed and gives SIGNOFF PASS on all 26 checks, with its figures in
-  `runs/signoff.csv`.
+- The lane `trc_mac_lane` gives SIGNOFF PASS on all 27 checks at the present RTL, with its figures
+  in `runs/signoff.csv`.
 - The top's function checks pass: design, all eleven bench runs against the reference model,
-  coverage and mutants (`signoff run --only lock,design,bench,mutants,coverage`).
-- The schedule proof, the floorplan and scan rules on the placed top (`scripts/check_floorplan.py`)
-  and the early sign-off of both levels pass.
+  coverage and mutants, now all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
+- The top's clock tree closes in the flow (top run 005): clock gates, lanes and SRAMs balanced on
+  the built tree, chains reordered by clock leaf, setup and hold repaired.
+- Our own checks exist and each was seen to fail on a bad input (see below). Those that can run
+  before routing pass: four-state reset (gate netlist and RTL), scan shift of the lane, starting
+  utilization, and the floorplan and scan rules.
 
-Open, in the order we expect to take them:
+Open:
 
-- The top has not been through clock tree, routing or full sign-off, so its setup, hold, IR drop,
-  DRC and LVS are unknown. `make signoff` signs off the lane only.
-- Setup after placement repair has only +14.6 ps of margin before the tree, and the placement's
-  congestion estimate (701 over 6% of tiles) has not been checked by global routing.
-- The cell count is about 60% over the plan (listed in `signoff/pending`). The lane count cannot
-  bring it down, since six and seven lanes miss the throughput or the loop.
+- The top is not routed, so its sign-off, flat timing, scan shift, SLVT share on the final
+  netlist, IR split and the bus plan (`doc/bus_plan.rst`) have not run on it. Global routing of
+  top run 005 is described in its record.
+- `make signoff` has not been run from a clean checkout; the stages of this session were built by
+  the same make targets in a kept build folder.
+- The cell count is about 60% over the plan (listed in `signoff/pending`). Six and seven lanes miss
+  the throughput or the loop.
 - Three mutants survive (28 of 30 and 19 of 20 caught). Our reading of the RTL is that none of
   them can change a port, but that is an argument, not a proof (top run 001).
-- The `[power]` source points in `signoff/schorl_trc.toml` were set for an earlier outline and must
-  follow the present M7 straps before the top's IR run.
-- Our own checks beyond the floorplan rules are not written yet: scan shift simulation through
-  every chain, the four-state reset check in Icarus, flat timing across both levels, the SLVT
-  share and IR split scripts, and the bus plan against the routed layout with `doc/bus_plan.rst`.
-- RTL freeze has not been declared, and coverage is not yet part of CI.
+- One clock gate (`u_prop/g_field[9]`) stays 85 ps behind the ungated flops, and the hold repair
+  after the tree adds 9,500 to 11,100 buffers, most at the SRAMs' data pins.
+- The slice registers of track-store column 0 are not held in the west column's rows.
 
 ## Building and testing
 
@@ -61,17 +81,41 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It regenerates the schedule package and the test cases and compares them with the committed
-files, runs `signoff run --only lock,design,bench,mutants` on both levels, builds the lane to its views and
-the top through global placement, runs `signoff run --early` on both placed databases, and holds
-the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`). From an empty
-build folder it took 22.5 minutes on this machine (15 cores) at commit 709ee9d.
+files, runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, builds the lane
+to its views and the top through placement repair, runs `signoff run --early` on both placed
+databases, holds the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`), and
+compares the generated IR sources with `signoff/schorl_trc.power.toml`. From an empty build folder
+it took 22.5 minutes on this machine (15 cores) at commit 709ee9d, before coverage was added;
+coverage adds about 2.6 minutes.
 
-| target | what it builds |
+| target | what it builds or runs |
 |---|---|
 | `make lane-views` | the lane from RTL to GDS, its LEF and a Liberty view for each corner, in `build/lane/` |
-| `make top-place` | the top through synthesis, the generated floorplan and global placement, in `build/top/` |
-| `make coverage` | the coverage runs of both levels |
-| `make signoff` | every level to GDS and the full `signoff` runs |
+| `make top-place` | the top through synthesis, the generated floorplan and placement repair, in `build/top/` |
+| `make top-final` | the top through clock tree, routing and GDS |
+| `make -k signoff` | every level to GDS, `signoff` on each, and the project's own checks |
+
+Stages are kept while the content of their inputs is unchanged: the placement stages hang on the
+RTL, constraints, floorplan and placement scripts and the lane's views, and the stages after
+placement on `flow/top/backend.mk` and the clock-tree and routing hooks as well.
+
+### Own checks
+
+`signoff` is the project's sign-off. These scripts cover what it does not measure, and each fails on
+a missing file, a crash, a time-out or an unparsed line.
+
+| check | target | seen failing on |
+|---|---|---|
+| scan shift through every chain, traced in the final netlist and simulated in Icarus | `make scan-shift` | two SI pins swapped, a lane's scan_out cut, an inverter on SE |
+| four-state reset: no control output unknown after each reset, gate netlist and RTL | `make reset-x` | a reset synchronizer's input cut, an output's reset removed |
+| flat timing of both levels, lane netlists and SPEF linked in, func and shift at SS and FF | `make flat-timing` | a cut period, a truncated SPEF, a missing input delay |
+| SLVT share at most 32% of cells | `make vt-share` | cells renamed to SLVT |
+| starting utilization within a point of 52% | `make start-utilization` | a core 20 um wider |
+| IR split: lane 0.5%, top 2.5%, sum 3% on each rail | `make ir-split` | a report whose IR check did not run, a top drop of 2.6% |
+| bus plan against the routed layout, writes `doc/bus_plan.rst` | `make bus-plan TOP_RUN=top-NNN` | a pass-through station flop moved out of its fence |
+
+In shift mode OpenSTA switches off a clock gate's CLK to GCLK arc when its SE pin is held at 1, so
+the flat timing script holds `scan_en` at the scan flops' SE pins instead of at the port.
 
 Tools that the project needs and does not install: the `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys at
@@ -83,12 +127,12 @@ Python 3.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `trc_schedule_pkg.sv` is generated by `scripts/trc_schedule.py`; `rtl/sim/` holds SRAM simulation models |
-| `tb/` | the top-level testbench and the lane's bench |
+| `tb/` | the top-level testbench, the lane's bench and the four-state reset bench |
 | `model/` | the bit-exact reference model: filter, rANS encoder and decoder |
-| `scripts/` | schedule generator, test-case generator, floorplan check |
+| `scripts/` | schedule and test-case generators, floorplan check and the own checks above |
 | `tests/cases/` | test inputs generated by `scripts/make_cases.py` |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | ORFS configurations, Tcl hooks and the floorplan generator |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review findings |
+| `signoff/` | sign-off configurations, the locked limits, the generated IR sources and the pending list |
+| `doc/` | specification, interface, integration notes, design review findings |
 | `runs/` | run table and run records |
