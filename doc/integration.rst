@@ -85,6 +85,9 @@ the SRAMs on leaves of the ungated flops' tree.
 Scan
 ----
 
-Sixteen chains run on ``clk`` and one on ``pclk``. Chains 0 to 7 each end in one lane. ASAP7's scan
-flop has only an inverted output, so a chain inverts data at every stage. ``scan_en`` is low in
-function.
+Sixteen chains run on ``clk`` and one on ``pclk``. Chains 0 to 7 each begin with one lane's own
+chain of 141 flops. ASAP7's scan flop has only an inverted output, so a chain inverts data at every
+stage. ``scan_en`` is low in function. The chains are first stitched by location after global
+placement and then reordered by clock leaf once the tree is built, so that a chain changes leaf
+only 8 to 130 times; the order of flops in a chain is therefore set by the layout and is read from
+the final netlist (``scripts/scan_shift.py`` traces it).
