@@ -97,3 +97,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 60,068 (scratch, 3 iterations)
      - not routed
      - +2.9% over placement
+   * - top-006
+     - schorl_trc
+     - 1e206cb
+     - global routing, stopped with overflow
+     - +4.6 (flow view)
+     - 0
+     - -2.5 (5,943 hold buffers)
+     - 54,502 (scratch, 3 iterations)
+     - not routed
+     - +1.6% over placement

@@ -66,3 +66,5 @@ Not checked
 -----------
 
 Detailed routing and sign-off were not reached.
+
+.. image:: top-005.png

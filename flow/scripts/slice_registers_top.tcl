@@ -19,6 +19,25 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   incr moved
 }
+# The write word's transport register is spread by its many sources, and its bits crossed the field
+# over the SRAMs to reach their write registers (top run 006). Each column's 64 bits are moved into
+# the compute band just south of that column's channel.
+set transport 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_track_store/back_word_q\[(\d+)\]} $name -> bit]} continue
+  set column [expr {$bit / 64}]
+  lassign [dict get $floorplan_channels [expr {($column + 1) / 2}]] x0 y0 x1 y1
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set band_top [expr {$y0 - $floorplan_halo - 0.27}]
+  lassign [$inst getLocation] x y
+  set x [expr {min(max(double($x) / $dbu, $x0), $x1 - $width)}]
+  set y [expr {min(max(double($y) / $dbu, $band_top - 6.0), $band_top)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr transport
+}
+utl::info FLW 936 "slice_registers_top: $transport transport register flops moved under their channels"
+
 if {$moved == 0} {
   utl::error FLW 934 "slice_registers_top: no slice register flops found"
 }
