@@ -106,4 +106,4 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - -2.5 (5,943 hold buffers)
      - 54,502 (scratch, 3 iterations)
      - not routed
-     - +1.6% over placement
+     - +3.1% over placement
