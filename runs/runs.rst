@@ -107,3 +107,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 54,502 (scratch, 3 iterations)
      - not routed
      - +3.1% over placement
+   * - top-007
+     - schorl_trc
+     - 6332283
+     - clock tree; scratch global route
+     - -33.4 (flow view)
+     - -118 (repair log, at its 20 ps margin)
+     - -3.2 (8,854 hold buffers)
+     - 29,823 (scratch, 3 iterations)
+     - not routed
+     - +2.3% over placement

@@ -39,7 +39,7 @@ y (um)    60     80     100    120    140    160    180
 ========  =====  =====  =====  =====  =====  =====  =====
 
 The pass-through's own nets left the hot tiles, but the tiles over columns 2 and 3 of the north
-bank kept 40,000 of the overflow. They hold no cells: the tiles lie over the SRAM bodies, where
+bank kept 39,712 of the overflow. They hold no cells: the tiles lie over the SRAM bodies, where
 M2 to M4 are blocked, and the nets crossing them are the state bus's write path
 (``back_word_q``, ``write_word``, ``column_write_q``, about 26,000 of the net entries). The
 448 flops of the write transport register ``back_word_q`` were spread over x = 10 to 224 um and
@@ -56,7 +56,7 @@ transport register.
 Not checked
 -----------
 
-Detailed routing and sign-off were not reached. The band of about 800 a tile at x 160 to 200 um
+Detailed routing and sign-off were not reached. The band at x 160 to 200 um (8,440 in all)
 remains untraced.
 
 .. image:: top-006.png

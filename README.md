@@ -7,16 +7,16 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![top after the clock tree: SRAMs blue, lanes orange, cells green](runs/top-005.png)
+![top after the clock tree, run top-007: SRAMs blue, lanes orange, cells green](runs/top-007.png)
 
 ## Targets and results
 
-Figures are from commit 569ff8d and the runs named; `runs/runs.rst` lists every run.
+Figures are from commit 6332283 and the runs named; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top +11.4 ps in the flow's view after the clock tree (placement parasitics) | lane-003, top-005 |
-| hold at FF | met | lane +14.9 ps; top -3.4 ps in the flow's view after the clock tree, 11,089 hold buffers | lane-003, top-005 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -33.4 ps in the flow's view after the clock tree (placement parasitics; +4.6 ps in top-006) | lane-003, top-007 |
+| hold at FF | met | lane +14.9 ps; top -3.2 ps in the flow's view after the clock tree, 8,854 hold buffers | lane-003, top-007 |
 | throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
 | pass-through | exactly 2 cycles, bit-exact | 2, every cycle of random data | `make function` |
@@ -24,7 +24,7 @@ Figures are from commit 569ff8d and the runs named; `runs/runs.rst` lists every 
 | starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
 | static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run | lane sign-off rerun this session (lane inputs as at 534aeaa) |
 | cell count | about 50,000 | 80,210 (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top not routed | lane sign-off rerun this session (lane inputs as at 534aeaa) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top not routed (global routing overflow 29,823) | lane sign-off rerun this session (lane inputs as at 534aeaa), top-007 |
 
 ## RTL freeze
 
@@ -53,25 +53,29 @@ The design is **not signed off**. Closed:
   in `runs/signoff.csv`.
 - The top's function checks pass: design, all eleven bench runs against the reference model,
   coverage and mutants, now all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
-- The top's clock tree closes in the flow (top run 005): clock gates, lanes and SRAMs balanced on
-  the built tree, chains reordered by clock leaf, setup and hold repaired.
+- The top's clock tree is built and repaired in the flow: clock gates, lanes and SRAMs balanced on
+  the built tree and chains reordered by clock leaf (top runs 003 to 007).
 - Our own checks exist and each was seen to fail on a bad input (see below). Those that can run
   before routing pass: four-state reset (gate netlist and RTL), scan shift of the lane, starting
   utilization, and the floorplan and scan rules.
 
 Open:
 
-- The top is not routed, so its sign-off, flat timing, scan shift, SLVT share on the final
-  netlist, IR split and the bus plan (`doc/bus_plan.rst`) have not run on it. Global routing of
-  top run 005 is described in its record.
+- The top is not routed. Global routing overflows by 29,823 (top run 007, a scratch route with three
+  iterations), mostly in a band over channel 3 and column 6; fixing the pass-through inverters' and
+  the write word's placement took it down from 60,068. Its sign-off, flat timing, scan shift, SLVT
+  share on the final netlist, IR split and the bus plan (`doc/bus_plan.rst`) have therefore not run
+  on it, and each is a row in `signoff/pending`.
+- Setup after the tree is -33.4 ps in the flow's view at placement parasitics (top run 007), on the
+  return-path adder; run 006 had +4.6 ps.
 - `make signoff` has not been run from a clean checkout; the stages of this session were built by
   the same make targets in a kept build folder.
 - The cell count is about 60% over the plan (listed in `signoff/pending`). Six and seven lanes miss
   the throughput or the loop.
 - Three mutants survive (28 of 30 and 19 of 20 caught). Our reading of the RTL is that none of
   them can change a port, but that is an argument, not a proof (top run 001).
-- One clock gate (`u_prop/g_field[9]`) stays 85 ps behind the ungated flops, and the hold repair
-  after the tree adds 9,500 to 11,100 buffers, most at the SRAMs' data pins.
+- Some clock gates stay up to 30 ps behind the ungated flops (85 ps for one in top run 004), and
+  the hold repair after the tree adds 5,900 to 11,100 buffers, most at the SRAMs' data pins.
 - The slice registers of track-store column 0 are not held in the west column's rows.
 
 ## Building and testing
