@@ -20,7 +20,7 @@ Figures are from commit 6332283 and the runs named; `runs/runs.rst` lists every 
 | throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
 | pass-through | exactly 2 cycles, bit-exact | 2, every cycle of random data | `make function` |
-| SLVT share | at most 32% of cells | 0% (LVT cells, RVT clock gates and hold buffers) | `scripts/vt_share.py` on the placed top |
+| SLVT share | at most 32% of cells | 0% (LVT cells, RVT clock gates and hold buffers) | `scripts/vt_share.py` on a placed top of this session |
 | starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
 | static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run | lane sign-off rerun this session (lane inputs as at 534aeaa) |
 | cell count | about 50,000 | 80,210 (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
@@ -68,8 +68,9 @@ Open:
   on it, and each is a row in `signoff/pending`.
 - Setup after the tree is -33.4 ps in the flow's view at placement parasitics (top run 007), on the
   return-path adder; run 006 had +4.6 ps.
-- `make signoff` has not been run from a clean checkout; the stages of this session were built by
-  the same make targets in a kept build folder.
+- `make signoff` has not been run from a clean checkout. The stages of this session were built by
+  the same make targets in a kept build folder; where only later stages' inputs had changed, the
+  earlier stages were kept and their input hashes renewed by hand.
 - The cell count is about 60% over the plan (listed in `signoff/pending`). Six and seven lanes miss
   the throughput or the loop.
 - Three mutants survive (28 of 30 and 19 of 20 caught). Our reading of the RTL is that none of
