@@ -52,7 +52,7 @@ Next
 - The east band is almost all horizontal (18,020 of 18,275). Its nets are the track store's bank
   read data and bank-select logic, the slice registers of columns 5 and 6, and the operands of the
   eastern lanes (``lane_a``, ``lane_b``). Channel 3 takes both columns' 256 slice and write
-  registers, 128 transport flops and their hold buffers, and column 6's read registers were
+  registers and their hold buffers, with 128 transport flops just south of it, and column 6's read registers were
   legalized out of it (x up to 191 um, y down to 66 um), so its bits run east-west over the SRAMs.
   Channel capacity against these registers and their hold buffers is the first thing to check.
 - Find why the return-path adder lost 38 ps against run 006; the lanes' clocks came out earlier
