@@ -24,6 +24,7 @@ FROZEN_CORE = (266.598, 166.860)
 CORE_MARGIN = 1.08              # die edge to core, on every side
 HALO = 1.08                     # rows kept clear around every macro
 CHANNEL_ROWS = 14.04            # shortest row that keeps taps and slice registers
+ROW_CUT_MARGIN = 4 * SITE       # the row cutter drops a row of exactly CHANNEL_ROWS (top run 007)
 CORRIDOR_MIN = 40.0             # pass-through corridor at the die's centre
 CORRIDOR_EDGE = 1.5             # corridor edge to the outermost pass-through pin
 STATION_DENSITY = 0.5           # station flops and their port buffers in the fences
@@ -168,9 +169,11 @@ def plan(args):
     table_w, table_h = sizes[TABLE]
     staging_w, staging_h = sizes[STAGING]
     lane_w, lane_h = sizes[LANE]
-    channel = snap_up(CHANNEL_ROWS + 2 * HALO, SITE)
+    # The row cutter removed rows exactly CHANNEL_ROWS wide (ODB-0303 kept none of them below 13.95 um),
+    # which left the field without rows, so every channel is a few sites wider than the shortest row.
+    channel = snap_up(CHANNEL_ROWS + ROW_CUT_MARGIN + 2 * HALO, SITE)
     back_to_back = 2 * HALO
-    west_width = snap_up(CHANNEL_ROWS, SITE)
+    west_width = snap_up(CHANNEL_ROWS + ROW_CUT_MARGIN, SITE)
     table_pair = 2 * table_w + channel
     east_width = snap_up(max(staging_w, table_pair) + HALO, SITE)
 

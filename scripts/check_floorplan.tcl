@@ -16,6 +16,7 @@ if {[info exists ::env(CHECK_FLOORPLAN)]} {
 
 # RULES
 set halo 1.08                   ;# row keep-out around every macro
+set site 0.054
 set row_min 14.0                ;# shortest row beside a macro
 set channel_min 14.0            ;# rows between the pins of a column pair
 set utilization_max 0.70        ;# cells and macros over the core at placement
@@ -172,6 +173,53 @@ foreach {left right} {1 2 3 4 5 6} {
   }
 }
 pass "[llength $macros] macros checked for orientation and channels"
+
+# ROWS IN THE CHANNELS
+# The slice registers need rows between the halos of each column pair and in the west column beside
+# column 0, allowing one site for the rows' snap to the site grid. A channel cut to nothing by the row cutter left the field without a single row (top run 007).
+proc row_cover {x0 x1 y0 y1} {
+  # Share of the height y0..y1 that rows spanning x0..x1 cover.
+  set covered 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] <= $x0 + 1e-3 && [um [$box xMax]] >= $x1 - 1e-3} {
+      set low [expr {max($y0, [um [$box yMin]])}]
+      set high [expr {min($y1, [um [$box yMax]])}]
+      if {$high > $low} {
+        set covered [expr {$covered + $high - $low}]
+      }
+    }
+  }
+  return [expr {$covered / ($y1 - $y0)}]
+}
+set channel_gaps {}
+if {[dict exists $columns 0 0]} {
+  set first [um [[dict get $columns 0 0] xMin]]
+  lappend channel_gaps "west column" [expr {$first - $halo - $site - $channel_min}] [expr {$first - $halo - $site}] 0
+}
+foreach {left right} {1 2 3 4 5 6} {
+  if {[dict exists $columns $left 0] && [dict exists $columns $right 0]} {
+    set x0 [expr {[um [[dict get $columns $left 0] xMax]] + $halo + $site}]
+    lappend channel_gaps "channel of columns $left and $right" $x0 [expr {$x0 + $channel_min}] $left
+  }
+}
+set bare_channels 0
+foreach {label x0 x1 column} $channel_gaps {
+  foreach bank {0 1} {
+    if {![dict exists $columns $column $bank]} continue
+    set box [dict get $columns $column $bank]
+    set cover [row_cover $x0 $x1 [um [$box yMin]] [um [$box yMax]]]
+    if {$cover < 0.9} {
+      incr bare_channels
+      fail [format "%s: rows %.1f um wide cover %.0f%% of bank %d's height" $label $channel_min [expr {100 * $cover}] $bank]
+    }
+  }
+}
+if {[llength $channel_gaps] == 0} {
+  fail "no channel found to check for rows"
+} elseif {$bare_channels == 0} {
+  pass "[expr {[llength $channel_gaps] / 4}] channels have rows $channel_min um wide beside both banks"
+}
 
 # MACROS ON THEIR PLANNED SITES
 if {$plan_file ne ""} {

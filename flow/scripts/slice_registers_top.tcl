@@ -1,16 +1,15 @@
 # SLICE REGISTERS INTO THEIR CHANNELS
-# The slice and write registers of columns 1 to 6 are moved from their global places into the channel
+# The slice and write registers of every column are moved from their global places into the channel
 # that their SRAMs' pins face, keeping their height, so that the state bus leaves the field through the
-# channels. Legalization follows. Placement regions did the same but made global placement diverge
-# (GPL-0307) or left the legalizer no site (DPL-0017). Column 0 faces the west column's rows, which the
-# ingest logic fills, and its registers keep their places.
+# channels. Column 0's channel is the west column's rows. Legalization follows. Placement regions did
+# the same but made global placement diverge (GPL-0307) or left the legalizer no site (DPL-0017).
 source $::env(TOP_FLOORPLAN_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_track_store/g_column\[(\d+)\]\.column_(read|write)_q} $name -> column] || $column == 0} continue
+  if {![regexp {^u_track_store/g_column\[(\d+)\]\.column_(read|write)_q} $name -> column]} continue
   lassign [dict get $floorplan_channels [expr {($column + 1) / 2}]] x0 y0 x1 y1
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   lassign [$inst getLocation] x y
