@@ -16,26 +16,38 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 
 # INPUT CONTENT
 # As for the lane, stages are kept while the content of their inputs is unchanged. The placement stages
-# hang on the front inputs, the lane's views among them, and the clock tree and routing on the back inputs too.
+# hang on the front inputs, the lane's views among them, the clock tree on the back inputs too, global
+# routing on the routing inputs as well, and detailed routing and the GDS on the finish inputs.
 TOP_FRONT_INPUTS = flow/top/command.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
 	$(sort $(wildcard constraints/schorl_trc*.sdc)) flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
 	flow/scripts/tapcell_top.tcl flow/scripts/pdn_top.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/slice_registers_top.tcl \
 	$(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib $(LANE_VIEWS)/trc_mac_lane_fast.lib
 TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_cts_top.tcl \
 	flow/scripts/post_cts_top.tcl flow/scripts/clock_balance_top.tcl \
-	flow/scripts/scan_restitch_top.tcl flow/scripts/pre_grt_top.tcl
+	flow/scripts/scan_restitch_top.tcl
+TOP_GRT_INPUTS = flow/scripts/pre_grt_top.tcl
+TOP_FINISH_INPUTS = flow/top/finish.mk $(LANE_VIEWS)/trc_mac_lane.gds
 
 top-inputs: lane-views
 	mkdir -p $(TOP_WORK)
 	cat $(TOP_FRONT_INPUTS) | sha256sum > $(TOP_WORK)/front.new
 	cat $(TOP_WORK)/front.new $(TOP_BACK_INPUTS) | sha256sum > $(TOP_WORK)/back.new
+	cat $(TOP_WORK)/back.new $(TOP_GRT_INPUTS) | sha256sum > $(TOP_WORK)/grt.new
+	cat $(TOP_WORK)/grt.new $(TOP_FINISH_INPUTS) | sha256sum > $(TOP_WORK)/finish.new
 	if ! cmp -s $(TOP_WORK)/front.new $(TOP_WORK)/front.sha; then \
 		rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_FLOORPLAN); \
 	elif ! cmp -s $(TOP_WORK)/back.new $(TOP_WORK)/back.sha; then \
 		rm -f $(TOP_RESULTS)/[456]_* $(TOP_WORK)/logs/asap7/schorl_trc/base/[456]_* $(TOP_REPORTS)/[456]_*; \
+	elif ! cmp -s $(TOP_WORK)/grt.new $(TOP_WORK)/grt.sha; then \
+		rm -f $(TOP_RESULTS)/[56]_* $(TOP_RESULTS)/route.guide $(TOP_WORK)/logs/asap7/schorl_trc/base/[56]_* $(TOP_REPORTS)/[56]_*; \
+	elif ! cmp -s $(TOP_WORK)/finish.new $(TOP_WORK)/finish.sha; then \
+		rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* \
+			$(TOP_WORK)/logs/asap7/schorl_trc/base/5_[23]_* $(TOP_WORK)/logs/asap7/schorl_trc/base/6_* $(TOP_REPORTS)/6_*; \
 	fi
 	mv $(TOP_WORK)/front.new $(TOP_WORK)/front.sha
 	mv $(TOP_WORK)/back.new $(TOP_WORK)/back.sha
+	mv $(TOP_WORK)/grt.new $(TOP_WORK)/grt.sha
+	mv $(TOP_WORK)/finish.new $(TOP_WORK)/finish.sha
 	stamp=$$(date +%s); find $(TOP_WORK) -type f -exec touch -d @$$stamp {} +
 
 top-synth: top-inputs

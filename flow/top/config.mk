@@ -70,3 +70,7 @@ export MAX_ROUTING_LAYER = M7
 # CLOCK TREE AND ROUTING
 # The stages after placement take their settings from a file of their own, so that a change there keeps placement.
 include $(TOP_ROOT)/flow/top/backend.mk
+
+# DETAILED ROUTING AND GDS
+# Routing and streaming read a file of their own too, so that a change there keeps global routing.
+include $(TOP_ROOT)/flow/top/finish.mk
