@@ -36,8 +36,10 @@ lane-place: lane-synth
 lane-route: lane-place
 	$(LANE_MAKE) cts route
 
+# The flow merges the GDS again on every call, with a new timestamp in its header, which would change
+# the file that the top and the lane's sign-off read. A kept stage keeps its GDS.
 lane-final: lane-route
-	$(LANE_MAKE) finish
+	test -f $(LANE_RESULTS)/6_final.gds || $(LANE_MAKE) finish
 
 # One session for each corner: with both loaded, write_timing_model gives the fast view the slow clock-to-output.
 lane-views: lane-final

@@ -78,5 +78,6 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_MAKE) route
 
+# As for the lane, a kept GDS is not merged again.
 top-final: top-route
-	$(TOP_MAKE) finish
+	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_MAKE) finish
