@@ -346,9 +346,10 @@ computation is in the integration notes).
 
 - The track-store field of 7 columns by 2 banks sits in the middle, bank 0 in the north row.
   Column 0 faces west into the west column's rows, and columns 1 to 6 are mirrored in pairs so that
-  each pair's pins face one shared channel of at least 14 um of rows plus halos. The slice and
-  write registers of columns 1 to 6 are moved into their channel after global placement. Column
-  0's keep their places near its pins, because the ingest logic fills the west column's rows.
+  each pair's pins face one shared channel of 14.256 um of rows plus halos. The row cutter drops
+  a row of exactly 14.04 um, so the channels and the west column are four sites wider than the
+  shortest row. The slice and write registers of every column are moved into their channel after
+  global placement, column 0's into the west column's rows.
 - The compute band lies directly south of the field, so the 448-bit state bus runs straight down
   the channels. The eight lanes stand in one row on the south edge, four each side of the
   pass-through corridor.

@@ -117,3 +117,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 29,823 (scratch, 3 iterations)
      - not routed
      - +2.3% over placement
+   * - top-008
+     - schorl_trc
+     - 036bec7, 1bb36f4
+     - global routing, stopped in the incremental route after repair
+     - -85.6 (flow view, global route)
+     - -72,730 (repair log)
+     - +5.0 (global route, 279 more hold buffers)
+     - 0 (stock, 30 iterations at 0.15)
+     - not routed
+     - not measured

@@ -7,16 +7,16 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![top after the clock tree, run top-007: SRAMs blue, lanes orange, cells green](runs/top-007.png)
+![top after placement, run top-008: SRAMs blue, lanes orange, cells green](runs/top-008.png)
 
 ## Targets and results
 
-Figures are from commit 6332283 and the runs named; `runs/runs.rst` lists every run.
+Figures are from commit d96af17 and the runs named, unless a row names another; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -33.4 ps in the flow's view after the clock tree (placement parasitics; +4.6 ps in top-006) | lane-003, top-007 |
-| hold at FF | met | lane +14.9 ps; top -3.2 ps in the flow's view after the clock tree, 8,854 hold buffers | lane-003, top-007 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -31.1 ps on 13 endpoints in the flow's view at global route, after repair | lane-003, top-009 |
+| hold at FF | met | lane +14.9 ps; top +5.0 ps in the flow's view at global route, after 9,452 hold buffers at the tree and 187 more | lane-003, top-009 |
 | throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
 | pass-through | exactly 2 cycles, bit-exact | 2, every cycle of random data | `make function` |
@@ -24,7 +24,7 @@ Figures are from commit 6332283 and the runs named; `runs/runs.rst` lists every 
 | starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
 | static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run | lane sign-off rerun this session (lane inputs as at 534aeaa) |
 | cell count | about 50,000 | 80,210 (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top not routed (global routing overflow 29,823) | lane sign-off rerun this session (lane inputs as at 534aeaa), top-007 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top globally routed without overflow, detailed routing and sign-off not finished at this commit | lane sign-off rerun this session on its kept GDS (lane inputs as at 534aeaa), top-009 |
 
 ## RTL freeze
 
@@ -55,19 +55,24 @@ The design is **not signed off**. Closed:
   coverage and mutants, now all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
 - The top's clock tree is built and repaired in the flow: clock gates, lanes and SRAMs balanced on
   the built tree and chains reordered by clock leaf (top runs 003 to 007).
+- The top routes globally without overflow (top run 009). Run 007's overflow came from a floorplan
+  fault: every channel was exactly as wide as the shortest row, and the row cutter removed them all,
+  so the field had no rows. The channels are now four sites wider and hold their slice and write
+  registers (top run 008), and the floorplan check fails a channel without rows.
 - Our own checks exist and each was seen to fail on a bad input (see below). Those that can run
   before routing pass: four-state reset (gate netlist and RTL), scan shift of the lane, starting
   utilization, and the floorplan and scan rules.
 
 Open:
 
-- The top is not routed. Global routing overflows by 29,823 (top run 007, a scratch route with three
-  iterations), mostly in a band over channel 3 and column 6; fixing the pass-through inverters' and
-  the write word's placement took it down from 60,068. Its sign-off, flat timing, scan shift, SLVT
-  share on the final netlist, IR split and the bus plan (`doc/bus_plan.rst`) have therefore not run
-  on it, and each is a row in `signoff/pending`.
-- Setup after the tree is -33.4 ps in the flow's view at placement parasitics (top run 007), on the
-  return-path adder; run 006 had +4.6 ps.
+- The top's detailed routing, GDS and full sign-off had not finished at this commit. Flat timing,
+  scan shift, SLVT share on the final netlist, IR split and the bus plan (`doc/bus_plan.rst`) need
+  them, and each is a row in `signoff/pending`.
+- Setup at global route is -31.1 ps on 13 endpoints in the flow's view (top run 009), mostly the
+  return-path adder and the residual registers. The worst path is launched on a late gated clock
+  (519 ps) and captured on an early one (428 ps), which repair cannot fix.
+- The clock nets are routed at the default rule. The router's loop of dropping one clock net's
+  double-spacing rule at a time and starting again took over 20 minutes in run 008.
 - `make signoff` has not been run from a clean checkout. The stages of this session were built by
   the same make targets in a kept build folder; where only later stages' inputs had changed, the
   earlier stages were kept and their input hashes renewed by hand.
@@ -77,7 +82,6 @@ Open:
   them can change a port, but that is an argument, not a proof (top run 001).
 - Some clock gates stay up to 30 ps behind the ungated flops (85 ps for one in top run 004), and
   the hold repair after the tree adds 5,900 to 11,100 buffers, most at the SRAMs' data pins.
-- The slice registers of track-store column 0 are not held in the west column's rows.
 
 ## Building and testing
 
@@ -100,9 +104,11 @@ coverage adds about 2.6 minutes.
 | `make top-final` | the top through clock tree, routing and GDS |
 | `make -k signoff` | every level to GDS, `signoff` on each, and the project's own checks |
 
-Stages are kept while the content of their inputs is unchanged: the placement stages hang on the
-RTL, constraints, floorplan and placement scripts and the lane's views, and the stages after
-placement on `flow/top/backend.mk` and the clock-tree and routing hooks as well.
+Stages are kept while the content of their inputs is unchanged. The top's placement stages hang on
+the RTL, constraints, floorplan and placement scripts and the lane's views; the clock tree on
+`flow/top/backend.mk` and its hooks as well; global routing on its own hook as well; and detailed
+routing and the GDS on `flow/top/finish.mk` and the lane's GDS as well. The flow merges a GDS again
+on every call, with a new timestamp in its header, so a kept final stage is not called again.
 
 ### Own checks
 
