@@ -14,6 +14,7 @@ M5_PITCH = 0.048
 M5_OFFSET = 0.012
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
+MACRO_GRID_Y = 2.160            # rows (0.270) and M4 tracks (0.048), from the die's origin
 
 # PLAN
 UTILIZATION = 0.52              # synthesized cells of both levels and SRAMs over the core
@@ -188,8 +189,10 @@ def plan(args):
         x += channel if column % 2 == 1 else back_to_back
     field = (column_x[0] - HALO, column_x[-1] + track_w + HALO)
     field_top = core_top - station_height - HALO
-    bank_y = {0: snap_down(field_top - track_h, ROW)}
-    bank_y[1] = snap_down(bank_y[0] - 2 * HALO - track_h, ROW)
+    # The SRAMs' M4 pins are 24 nm squares centred on M4 tracks only when the macro's y is a multiple
+    # of 48 nm. A quarter track off, the router found no path to them (DRT-0255, top run 009).
+    bank_y = {0: snap_down(field_top - track_h, MACRO_GRID_Y)}
+    bank_y[1] = snap_down(bank_y[0] - 2 * HALO - track_h, MACRO_GRID_Y)
     field_bottom = bank_y[1] - HALO
 
     # CHANNELS
@@ -256,11 +259,11 @@ def plan(args):
     # and the output register takes the rows north and south of it.
     table_x = {0: snap_down(core_right - table_pair, SITE)}
     table_x[1] = snap_down(core_right - table_w, SITE)
-    table_y = {0: snap_down(core_top - table_h, ROW)}
-    table_y[1] = snap_down(table_y[0] - 2 * HALO - table_h, ROW)
+    table_y = {0: snap_down(core_top - table_h, MACRO_GRID_Y)}
+    table_y[1] = snap_down(table_y[0] - 2 * HALO - table_h, MACRO_GRID_Y)
     staging_x = snap_down(core_right - staging_w, SITE)
     staging_floor = lane_top if lane_x[-1] + lane_w + HALO > core_right - east_width else core_bottom
-    staging_y = snap_down((staging_floor + table_y[1] - HALO - staging_h) / 2, ROW)
+    staging_y = snap_down((staging_floor + table_y[1] - HALO - staging_h) / 2, MACRO_GRID_Y)
     if staging_y - HALO - staging_floor < CHANNEL_ROWS / 2:
         raise FloorplanError("east column has no rows left for the output register")
 

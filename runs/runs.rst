@@ -127,3 +127,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0 (stock, 30 iterations at 0.15)
      - not routed
      - not measured
+   * - top-009
+     - schorl_trc
+     - d96af17
+     - detailed routing, stopped in its first iteration (DRT-0255 at the SRAM pins)
+     - -31.1 (flow view, global route)
+     - -72,334 (repair log)
+     - +5.0 (global route, 187 more hold buffers)
+     - 0 (stock)
+     - stopped
+     - not measured

@@ -221,6 +221,54 @@ if {[llength $channel_gaps] == 0} {
   pass "[expr {[llength $channel_gaps] / 4}] channels have rows $channel_min um wide beside both banks"
 }
 
+# MACRO PINS ON TRACKS
+# A macro's pins on M4 are 24 nm squares, and the router reaches one only with an M4 track through
+# its centre. SRAMs a quarter track off stopped detailed routing (DRT-0255, top run 009).
+proc pin_centre_y {inst master_y} {
+  # R0 and MY keep the master's y, MX and R180 mirror it about the macro's height.
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MX R180}} {
+    return [expr {[$box yMax] - $master_y}]
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    fail "[$inst getName] stands at [$inst getOrient], which the pin check does not read"
+  }
+  return [expr {[$box yMin] + $master_y}]
+}
+set off_track 0
+set pins_checked 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          fail "no M4 track grid"
+          break
+        }
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [pin_centre_y $inst [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+        incr pins_checked
+        if {($centre - $origin) % $step != 0} {
+          if {[incr off_track] <= 5} {
+            fail [format "%s/%s: M4 pin centre at y %.3f um is off the M4 tracks" [$inst getName] [[$iterm getMTerm] getName] [um $centre]]
+          }
+        }
+      }
+    }
+  }
+}
+if {$pins_checked == 0} {
+  fail "no macro pin on M4 found"
+} elseif {$off_track == 0} {
+  pass "$pins_checked macro pins on M4 are centred on M4 tracks"
+} else {
+  fail "$off_track of $pins_checked macro pins on M4 are off the M4 tracks"
+}
+
 # MACROS ON THEIR PLANNED SITES
 if {$plan_file ne ""} {
   source $plan_file
