@@ -359,6 +359,8 @@ computation is in the integration notes).
 - The west column holds ingest and the scheduler beside the cluster pins, and the register file
   beside the APB pins near the south-west corner. The east column holds the four table SRAMs as a
   mirrored pair in the north and the staging SRAM below them, with the output register beside it.
+- Every macro stands at a y that is a multiple of 2.16 um, so that its 24 nm M4 pins are centred on
+  M4 tracks, and the lanes also at an x that is a multiple of 0.432 um, for their M5 pins.
 - Every macro keeps a halo of 1.08 um, and no row shorter than 14 um is left beside a macro. The
   script checks the width of the field row and of the lane row against the outline before it
   places anything, and stops when either does not fit.
