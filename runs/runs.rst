@@ -137,3 +137,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0 (stock)
      - stopped
      - not measured
+   * - top-010
+     - schorl_trc
+     - b7f9d4e
+     - detailed routing, still running at 1,045 violations (iteration 12)
+     - -4.6 (flow view, global route)
+     - -71,957 (repair log)
+     - +5.0 (global route, 426 more hold buffers)
+     - 0 (stock)
+     - 1,045 (iteration 12, not final)
+     - not measured

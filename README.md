@@ -7,16 +7,16 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![top after placement, run top-008: SRAMs blue, lanes orange, cells green](runs/top-008.png)
+![top after global routing, run top-010: SRAMs blue, lanes orange, cells green](runs/top-010.png)
 
 ## Targets and results
 
-Figures are from commit d96af17 and the runs named, unless a row names another; `runs/runs.rst` lists every run.
+Figures are from commit b7f9d4e and the runs named, unless a row names another; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -31.1 ps on 13 endpoints in the flow's view at global route, after repair | lane-003, top-009 |
-| hold at FF | met | lane +14.9 ps; top +5.0 ps in the flow's view at global route, after 9,452 hold buffers at the tree and 187 more | lane-003, top-009 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -4.6 ps on 10 endpoints in the flow's view at global route, after repair; not routed in detail | lane-003, top-010 |
+| hold at FF | met | lane +14.9 ps; top +5.0 ps in the flow's view at global route, after 8,623 hold buffers at the tree and 426 more | lane-003, top-010 |
 | throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
 | pass-through | exactly 2 cycles, bit-exact | 2, every cycle of random data | `make function` |
@@ -24,7 +24,7 @@ Figures are from commit d96af17 and the runs named, unless a row names another; 
 | starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
 | static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run | lane sign-off rerun this session (lane inputs as at 534aeaa) |
 | cell count | about 50,000 | 80,210 (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top globally routed without overflow, detailed routing and sign-off not finished at this commit | lane sign-off rerun this session on its kept GDS (lane inputs as at 534aeaa), top-009 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top globally routed without overflow; its detailed routing was at 1,045 violations after 12 iterations and still running, and its sign-off has not run | lane sign-off rerun this session on its kept GDS (lane inputs as at 534aeaa), top-010 |
 
 ## RTL freeze
 
@@ -55,22 +55,26 @@ The design is **not signed off**. Closed:
   coverage and mutants, now all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
 - The top's clock tree is built and repaired in the flow: clock gates, lanes and SRAMs balanced on
   the built tree and chains reordered by clock leaf (top runs 003 to 007).
-- The top routes globally without overflow (top run 009). Run 007's overflow came from a floorplan
+- The top routes globally without overflow (top runs 009 and 010). Run 007's overflow came from a floorplan
   fault: every channel was exactly as wide as the shortest row, and the row cutter removed them all,
   so the field had no rows. The channels are now four sites wider and hold their slice and write
   registers (top run 008), and the floorplan check fails a channel without rows.
+- The SRAMs stand on the M4 track grid, as the lanes do. Off it, detailed routing found no path to
+  their pins (DRT-0255, top run 009); on it, routing passes its first iteration (top run 010). The
+  floorplan check fails a macro pin off the M4 tracks.
 - Our own checks exist and each was seen to fail on a bad input (see below). Those that can run
   before routing pass: four-state reset (gate netlist and RTL), scan shift of the lane, starting
   utilization, and the floorplan and scan rules.
 
 Open:
 
-- The top's detailed routing, GDS and full sign-off had not finished at this commit. Flat timing,
+- The top's detailed routing (top run 010), GDS and full sign-off had not finished at this commit. Flat timing,
   scan shift, SLVT share on the final netlist, IR split and the bus plan (`doc/bus_plan.rst`) need
   them, and each is a row in `signoff/pending`.
-- Setup at global route is -31.1 ps on 13 endpoints in the flow's view (top run 009), mostly the
-  return-path adder and the residual registers. The worst path is launched on a late gated clock
-  (519 ps) and captured on an early one (428 ps), which repair cannot fix.
+- Setup at global route is -4.6 ps on 10 endpoints in the flow's view (top run 010), on the
+  return-path adder. In run 009 the worst path was launched on a late gated clock (519 ps) and
+  captured on an early one (428 ps), which repair cannot fix; the clock balance has not been changed
+  for it.
 - The clock nets are routed at the default rule. The router's loop of dropping one clock net's
   double-spacing rule at a time and starting again took over 20 minutes in run 008.
 - `make signoff` has not been run from a clean checkout. The stages of this session were built by
