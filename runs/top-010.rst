@@ -46,6 +46,10 @@ from 33,927 to 1,045 over twelve iterations, at about seven minutes an iteration
     [INFO DRT-0199]   Number of violations = 1047.
     [INFO DRT-0199]   Number of violations = 1045.
 
+By 12:39 it had reached 715 violations after iteration 16, and iteration 17 rose to 4,039 as the
+router widened its search, at eight to ten minutes an iteration. It could not finish, stream the GDS
+and be signed off within this session, so it was left running unrecorded beyond this point.
+
 Not checked
 -----------
 
