@@ -82,6 +82,14 @@ and does not count their branches when it balances that tree against the ungated
 script moves late gates to earlier leaves and hangs the lanes (ahead by their insertion delay) and
 the SRAMs on leaves of the ungated flops' tree.
 
+The registers that sample input ports directly (the first pass-through station and the cluster
+offer register) stand at the die's edges, where the tree's last nets are long and the leaves come
+late. With their ports' minimum input delay of zero from the mean, they took 2,600 hold buffers in
+top run 010, which crowded the station's fence until detailed routing could not clear it. The
+script moves those leaves up the tree so that they come 20 to 60 ps ahead of the mean at the slow
+corner, and first moves the other flops on them to neighbouring leaves. At the fast corner, where
+wire delay weighs more, they still come near the mean, so some hold buffers remain.
+
 Scan
 ----
 

@@ -189,6 +189,114 @@ proc place_of {iterm} {
   list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# PORT REGISTERS
+# A register that samples an input port directly (through buffers only) sees the port change at the
+# ungated mean, since the port budgets count from there. On late leaves at the die's edges such
+# registers needed 2,600 hold buffers in run 010, 2,167 of them at the pass-through's first station,
+# and those buffers choked detailed routing there. A leaf on which they make a third of the sinks or
+# more has its buffer moved up the tree, so that its flops come 30 ps ahead of the mean at the slow
+# corner. Hold is checked at the fast corner, where these wire-heavy branches were 73 ps behind the
+# mean against 33 at the slow one.
+set port_lead 30.0
+proc samples_port {inst} {
+  foreach name {D} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return 1
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      if {![regexp {^BUF} [[$source getMaster] getName]]} break
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
+set port_leaves {}
+set port_flops 0
+foreach iterm $ungated_pins {
+  set inst [$iterm getInst]
+  if {![samples_port $inst]} continue
+  incr port_flops
+  set net [$iterm getNet]
+  dict incr port_leaves $net
+}
+set leaf_buffers {}
+dict for {net count} $port_leaves {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || 3 * $count < $sinks} continue
+  if {![is_clock_buffer [$driver getInst]]} continue
+  lappend leaf_buffers [$driver getInst]
+}
+utl::info FLW 972 "clock_balance_top: $port_flops flops sample input ports, [llength $leaf_buffers] of their leaves move"
+
+# The nets near the die's edges carry long wires, so a pin on them lands well after their driver. A
+# leaf buffer therefore takes the net within 120 um whose driver comes at or before the wanted arrival,
+# never its own net, counting a picosecond for each micron of new wire.
+proc earlier_net {candidates input wanted} {
+  lassign [place_of $input] x y
+  set best ""
+  set best_cost inf
+  foreach candidate $candidates {
+    lassign $candidate net arrival points
+    if {$net eq [$input getNet] || $arrival > $wanted} continue
+    set distance inf
+    foreach {px py} $points {
+      set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+    }
+    if {$distance > 120.0} continue
+    set cost [expr {$wanted - $arrival + $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  return $best
+}
+
+# Other flops on those leaves keep their clock. Each moves to the leaf that best matches its present
+# arrival within 40 um, since capturing 50 ps earlier cost a reciprocal path 22 ps of setup.
+set port_nets [lmap buffer $leaf_buffers {[$buffer findITerm Y] getNet}]
+set other_candidates {}
+foreach candidate $candidates {
+  if {[lindex $candidate 0] ni $port_nets} {
+    lappend other_candidates $candidate
+  }
+}
+set separated 0
+foreach net $port_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [is_clock_gate $inst] || [samples_port $inst]} continue
+    set choice [best_net $other_candidates {*}[place_of $iterm] [clock_arrival $iterm]]
+    if {$choice eq ""} continue
+    move_clock_pin $iterm [lindex $choice 0]
+    incr separated
+  }
+}
+utl::info FLW 974 "clock_balance_top: $separated other flops moved off the port register leaves"
+
+proc leaf_arrival {buffer} {
+  set nets {}
+  set sinks {}
+  walk_tree [[$buffer findITerm Y] getNet] nets sinks
+  mean [lmap iterm $sinks {clock_arrival $iterm}]
+}
+
 set moved_gates {}
 for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
@@ -203,6 +311,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$net eq "" || $net eq [$clock_pin getNet] || $arrival >= $now - 10.0} continue
     move_clock_pin $clock_pin $net
     dict set moved_gates $gate 1
+    incr changed
+  }
+
+  foreach buffer $leaf_buffers {
+    set input [$buffer findITerm A]
+    set early [expr {[leaf_arrival $buffer] - ($target - $port_lead)}]
+    if {$early <= 10.0} continue
+    set net [earlier_net $candidates $input [expr {[clock_arrival $input] - $early}]]
+    if {$net eq ""} continue
+    move_clock_pin $input $net
     incr changed
   }
 
@@ -253,6 +371,14 @@ foreach gate $gates {
     utl::info FLW 971 [format "clock_balance_top: %s still %.1f ps late, clock pin on %s" \
       [$gate getName] [expr {$gated_mean - $target}] [[[$gate findITerm CLK] getNet] getName]]
   }
+}
+set port_late {}
+foreach buffer $leaf_buffers {
+  lappend port_late [expr {[leaf_arrival $buffer] - [mean [lmap iterm $ungated_pins {clock_arrival $iterm}]]}]
+}
+if {[llength $port_late]} {
+  utl::info FLW 973 [format "clock_balance_top: port register leaves %.1f to %.1f ps from the ungated mean" \
+    [tcl::mathfunc::min {*}$port_late] [tcl::mathfunc::max {*}$port_late]]
 }
 set ungated [lmap iterm $ungated_pins {clock_arrival $iterm}]
 set target [mean $ungated]
