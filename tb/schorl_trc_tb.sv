@@ -227,6 +227,8 @@ module schorl_trc_tb;
   int     latency_max = 0;
   int     loop_max = -1;
   bit     hold_known = 1'b0;
+  longint held_cycles = 0;                 // cycles with hold or reset known to bar accepts
+  longint held_at_accept [0:511];
   real    accept_time [0:4095];
 
   logic [255:0] got_words [$];
@@ -298,6 +300,8 @@ module schorl_trc_tb;
         fail($sformatf("cl_ready high for edge %0d, off the issue grid that started at edge %0d", cycle, grid_ref));
     end
     ready_prev = cl_ready;
+    if (hold_known)
+      held_cycles++;
     if (!(cl_valid && cl_ready))
       return;
 
@@ -314,8 +318,8 @@ module schorl_trc_tb;
     if (grid_ref >= 0 && (cycle - grid_ref) % II != 0)
       fail("accept off the issue grid");
 
-    // back-to-back clusters of one track give the loop
-    if (last_epoch[track] == epoch && offer_edge <= last_accept[track] + 2) begin
+    // back-to-back clusters of one track give the loop, unless a hold or reset barred accepts in between
+    if (last_epoch[track] == epoch && offer_edge <= last_accept[track] + 2 && held_at_accept[track] == held_cycles) begin
       if (int'(cycle - last_accept[track] - 1) > loop_max)
         loop_max = int'(cycle - last_accept[track] - 1);
     end
@@ -335,6 +339,7 @@ module schorl_trc_tb;
     if (grid_ref < 0)
       grid_ref = cycle;
     last_accept[track] = cycle;
+    held_at_accept[track] = held_cycles;
     last_epoch[track] = epoch;
     if (epoch_accepts < 4096)
       accept_time[epoch_accepts] = $realtime;
