@@ -71,6 +71,35 @@ scheme = "qualified"
 from = ["u_regfile/response_data_q*", "u_regfile/response_error_q*"]
 reason = "held by the core while the acknowledge is high, taken in pclk once the synchronized acknowledge is seen"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+  "cl_data[58]", "cl_data[59]", "cl_data[60]", "cl_data[61]", "cl_data[62]", "cl_data[63]",
+  "cl_data[64]", "cl_data[65]", "cl_data[66]", "cl_data[67]", "cl_data[68]", "cl_data[69]",
+  "cl_data[70]", "cl_data[71]", "cl_data[72]", "cl_data[73]", "cl_data[74]", "cl_data[75]",
+  "cl_data[76]", "cl_data[77]", "cl_data[78]", "cl_data[79]", "cl_data[80]", "cl_data[81]",
+  "cl_data[82]", "cl_data[83]", "cl_data[84]", "cl_data[85]", "cl_data[86]", "cl_data[87]",
+  "cl_data[88]", "cl_data[89]", "cl_data[90]", "cl_data[91]", "cl_data[92]", "cl_data[93]",
+  "cl_data[94]", "cl_data[95]", "cl_data[96]", "cl_data[97]", "cl_data[98]", "cl_data[99]",
+  "cl_data[100]", "cl_data[101]", "cl_data[102]", "cl_data[103]", "cl_data[104]", "cl_data[105]",
+  "cl_data[106]", "cl_data[107]", "cl_data[108]", "cl_data[109]", "cl_data[110]", "cl_data[111]",
+  "cl_data[112]", "cl_data[113]", "cl_data[114]", "cl_data[115]", "cl_data[116]", "cl_data[117]",
+  "cl_data[118]", "cl_data[119]", "cl_data[120]", "cl_data[121]", "cl_data[122]", "cl_data[123]",
+  "cl_data[124]", "cl_data[125]", "cl_data[126]", "cl_data[127]"
+]
+reason = "bits 127:58 of the cluster word are reserved and ignored (interface, cluster input)"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave starts a transfer on psel in the setup phase and ends it with pready; APB puts the access phase exactly one pclk later, so penable carries nothing new"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
