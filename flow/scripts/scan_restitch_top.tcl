@@ -41,9 +41,33 @@ proc next_link {net buffers_name} {
   return {}
 }
 
-# The pin that feeds a port: the input of the buffer chain in front of it, or the port itself.
+# The pin that feeds a port: the input of the buffer chain that serves the port alone, or the port
+# itself. A buffer that also drives logic stays where it is, since in run 011 moving such a buffer
+# onto a new chain end rewired pt_out[119] to another flop.
 proc tail_pin {port} {
   set pin $port
+  set net [$port getNet]
+  while {1} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+    if {$driver eq "NULL" || ![is_buffer $driver] || $loads != 1} {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
+  }
+}
+
+# The net that reaches a port through buffers, shared or not.
+proc port_source {port} {
   set net [$port getNet]
   while {1} {
     set driver NULL
@@ -53,11 +77,38 @@ proc tail_pin {port} {
       }
     }
     if {$driver eq "NULL" || ![is_buffer $driver]} {
-      return $pin
+      return $net
     }
-    set pin [$driver findITerm A]
-    set net [$pin getNet]
+    set net [[$driver findITerm A] getNet]
   }
+}
+
+# SYNCHRONIZER STAGES
+# A synchronizer's first stage may feed its second stage only, so in a chain it goes right before that
+# flop. The second stage is the flop whose D the first stage's output reaches, directly or through up
+# to three inverters or buffers.
+proc second_stage {flop} {
+  set front [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
 }
 
 proc centre {insts} {
@@ -125,7 +176,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
   set tail [tail_pin [$block findBTerm "scan_out\[$chain\]"]]
-  if {[$tail getNet] ne $net} {
+  if {[port_source [$block findBTerm "scan_out\[$chain\]"]] ne $net} {
     utl::error FLW 981 "scan_restitch_top: chain $chain does not end on scan_out\[$chain\]"
   }
   incr total [llength $flops]
@@ -142,12 +193,29 @@ if {$total != $scan_flops} {
   utl::error FLW 982 "scan_restitch_top: the chains hold $total of $scan_flops scan flops"
 }
 
+set first_stages {}
+foreach entry $links {
+  foreach flop [lindex $entry 3] {
+    if {![regexp {stage1_q|reset_next_n} [$flop getName]]} continue
+    set second [second_stage $flop]
+    if {$second eq ""} {
+      utl::warn FLW 984 "scan_restitch_top: no second stage found for [$flop getName]"
+      continue
+    }
+    dict set first_stages $second $flop
+  }
+}
+set first_flops [dict values $first_stages]
+
 # NEW ORDER
 set lengths {}
+set port_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach entry $links {
   lassign $entry chain first_net tail flops x y
   set leaves {}
   foreach flop $flops {
+    if {$flop in $first_flops} continue
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
   set groups {}
@@ -165,7 +233,15 @@ foreach entry $links {
     lappend order {*}$flop_order
   }
 
-  # A chain never ends on a synchronizer's first stage.
+  # Each first stage goes right before its second stage, so no chain ends on one.
+  set placed {}
+  foreach flop $order {
+    if {[dict exists $first_stages $flop]} {
+      lappend placed [dict get $first_stages $flop]
+    }
+    lappend placed $flop
+  }
+  set order $placed
   set last [lindex $order end]
   if {[regexp {stage1_q|reset_next_n} [$last getName]] && [llength $order] > 1} {
     set order [linsert [lrange $order 0 end-1] end-1 $last]
@@ -179,10 +255,35 @@ foreach entry $links {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+
+  # PORT BUFFER
+  # The new last flop's output usually drives logic as well, and a port must meet a buffer.
+  set loads 0
+  foreach iterm [$previous getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
   $tail disconnect
-  $tail connect $previous
+  if {[string match *dbBTerm $tail] && $loads > 0} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set box [[lindex [$tail getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set bx [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set by [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $tail connect $port_net
+    incr port_buffers
+  } else {
+    $tail connect $previous
+  }
   lappend lengths "[llength $order]/[dict size $leaves]"
 }
+global_connect
 
 # Buffers left without a load, and then the buffers in front of them
 set removed 0
@@ -204,4 +305,4 @@ while {$found} {
   }
   set remaining $kept
 }
-utl::info FLW 983 "scan_restitch_top: $total flops reordered by clock leaf, $removed buffers removed, flops/leaves by chain: $lengths"
+utl::info FLW 983 "scan_restitch_top: $total flops reordered by clock leaf, [dict size $first_stages] first stages before their second, $port_buffers port buffers added, $removed buffers removed, flops/leaves by chain: $lengths"
