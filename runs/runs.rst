@@ -147,3 +147,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0 (stock)
      - 1,045 (iteration 12, not final)
      - not measured
+   * - top-011
+     - schorl_trc
+     - d2e425a
+     - GDS and full sign-off (FAIL, 11 checks)
+     - -34.2 (sign-off)
+     - -123 (sign-off, 7 endpoints)
+     - -12.8 (sign-off, 108 endpoints)
+     - 0 (stock)
+     - 0
+     - 9,504

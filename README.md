@@ -7,30 +7,31 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![top after global routing, run top-010: SRAMs blue, lanes orange, cells green](runs/top-010.png)
+![routed top, run top-011: M2 blue, M3 green, M4 red, M5 yellow](runs/top-011.png)
 
 ## Targets and results
 
-Figures are from commit b7f9d4e and the runs named, unless a row names another; `runs/runs.rst` lists every run.
+Figures are from commit d2e425a and top run 011 (the first routed top), unless a row names another;
+`runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -4.6 ps on 10 endpoints in the flow's view at global route, after repair; not routed in detail | lane-003, top-010 |
-| hold at FF | met | lane +14.9 ps; top +5.0 ps in the flow's view at global route, after 8,623 hold buffers at the tree and 426 more | lane-003, top-010 |
-| throughput | at least 112 M clusters/s | 112.4 (bench `workload`) | `make function` |
-| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | `make function` |
-| pass-through | exactly 2 cycles, bit-exact | 2, every cycle of random data | `make function` |
-| SLVT share | at most 32% of cells | 0% (LVT cells, RVT clock gates and hold buffers) | `scripts/vt_share.py` on a placed top of this session |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -34.2 ps on 7 cluster-store endpoints at sign-off, routed, before any ECO | lane-003, top-011 |
+| hold at FF | met | lane +14.9 ps; top -12.8 ps on 108 endpoints at sign-off | lane-003, top-011 |
+| throughput | at least 112 M clusters/s | 112.4 (bench `workload`, RTL) | top-011 sign-off |
+| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-011 sign-off, bench fix 443d0d6 |
+| pass-through | exactly 2 cycles, bit-exact | 2 in RTL; the routed netlist of top-011 breaks `pt_out[119]` (scan restitch fault, fixed in the flow at b16769b) | top-011 |
+| SLVT share | at most 32% of cells | 0.00% of 94,258 cells over both final netlists | `scripts/vt_share.py`, top-011 |
 | starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
-| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run | lane sign-off rerun this session (lane inputs as at 534aeaa) |
-| cell count | about 50,000 | 80,210 (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top globally routed without overflow; its detailed routing was at 1,045 violations after 12 iterations and still running, and its sign-off has not run | lane sign-off rerun this session on its kept GDS (lane inputs as at 534aeaa), top-010 |
+| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run, since its workload simulation fails | lane sign-off (lane inputs as at 534aeaa), top-011 |
+| cell count | about 50,000 | 80,210 synthesized (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL, 18 checks pass (drc, lvs and routing among them), 11 fail | lane sign-off, top-011 |
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit e6a9699, which has not changed since. None of the runs
-since then called for an RTL change: every failure was in the flow (clock tree, placement regions,
-pin access, legalization). The outline that the 52% starting utilization gives is fixed in
+RTL freeze is declared on the RTL of commit e6a9699, which has not changed since. Until top run 011
+every failure was in the flow (clock tree, placement regions, pin access, legalization). Run 011's
+crossings check calls for one change, a third stage in the reset synchronizer, which is open. The outline that the 52% starting utilization gives is fixed in
 `flow/floorplan_top.py` (commit 126af3e):
 
 | item | area (um2) |
@@ -52,40 +53,47 @@ The design is **not signed off**. Closed:
 - The lane `trc_mac_lane` gives SIGNOFF PASS on all 27 checks at the present RTL, with its figures
   in `runs/signoff.csv`.
 - The top's function checks pass: design, all eleven bench runs against the reference model,
-  coverage and mutants, now all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
-- The top's clock tree is built and repaired in the flow: clock gates, lanes and SRAMs balanced on
-  the built tree and chains reordered by clock leaf (top runs 003 to 007).
-- The top routes globally without overflow (top runs 009 and 010). Run 007's overflow came from a floorplan
-  fault: every channel was exactly as wide as the shortest row, and the row cutter removed them all,
-  so the field had no rows. The channels are now four sites wider and hold their slice and write
-  registers (top run 008), and the floorplan check fails a channel without rows.
-- The SRAMs stand on the M4 track grid, as the lanes do. Off it, detailed routing found no path to
-  their pins (DRT-0255, top run 009); on it, routing passes its first iteration (top run 010). The
-  floorplan check fails a macro pin off the M4 tracks.
-- Our own checks exist and each was seen to fail on a bad input (see below). Those that can run
-  before routing pass: four-state reset (gate netlist and RTL), scan shift of the lane, starting
-  utilization, and the floorplan and scan rules.
+  coverage and mutants, all in CI (`signoff run --only lock,design,bench,mutants,coverage`). The
+  goals pass since the bench's loop figure leaves out tracks stalled by a hold (443d0d6).
+- The top is routed to GDS with no router or DRC violation (top run 011). Its detailed routing had
+  stalled on a spot at the first pass-through station, which 2,167 hold buffers had filled. The
+  clock balance now clocks the registers that sample input ports ahead of the mean, and routing
+  finished in 84 minutes.
+- Sign-off of the top passes drc, lvs, routing, grid, placement, macros, parasitics, corners, sdc,
+  constrained, exceptions, bench, coverage, mutants, size, design, lock and levels (top run 011).
+- Own checks on the routed top: SLVT share 0.00% and scan shift through all 17 chains pass. The
+  bus plan in `doc/bus_plan.rst` is generated from run 011's database.
+- Our own checks exist and each was seen to fail on a bad input (see below). Four-state reset (gate
+  netlist and RTL), starting utilization, and the floorplan and scan rules pass.
 
-Open:
+Open (each a row in `signoff/pending`):
 
-- The top's detailed routing (top run 010), GDS and full sign-off had not finished at this commit. Flat timing,
-  scan shift, SLVT share on the final netlist, IR split and the bus plan (`doc/bus_plan.rst`) need
-  them, and each is a row in `signoff/pending`.
-- Setup at global route is -4.6 ps on 10 endpoints in the flow's view (top run 010), on the
-  return-path adder. In run 009 the worst path was launched on a late gated clock (519 ps) and
-  captured on an early one (428 ps), which repair cannot fix; the clock balance has not been changed
-  for it.
+- Run 011's final netlist is not equivalent to the synthesized one: the scan restitch after the
+  tree had moved a port buffer that also fed `pt_out[119]`'s output logic onto another flop. This
+  fails equiv, rtl and every final-netlist bench run, and so power and IR drop, which need the
+  workload's activity. The restitch is fixed (b16769b) and also buffers each chain end's port; the
+  top has not been routed again with it at the commit these figures come from.
+- Timing after routing: setup -34.2 ps at SS on 7 endpoints, hold -12.8 ps at FF on 108 endpoints,
+  231 pins over the slew limit at SS, and a clock slew of 160.7 ps at TT on 91 cluster-store pins.
+  No ECO stage exists yet. Flat timing across both levels gives the same figures.
+- Crossings: each reset synchronizer's first stage also drives the ready flops (`reset_next_n`),
+  which a two-flop synchronizer must not. The fix is a third stage in `trc_reset_sync`, an RTL
+  change after freeze with this sign-off report as its reason. It has not been made.
+- The bus plan fails 7 of 44 rules: the router was given no layer plan, so the pass-through has
+  22.6% of its wire on M7 against 90% planned, and some read slice, write and output registers stand
+  outside their planned areas.
+- The IR split has not run, since the top's IR check has not.
 - The clock nets are routed at the default rule. The router's loop of dropping one clock net's
   double-spacing rule at a time and starting again took over 20 minutes in run 008.
-- `make signoff` has not been run from a clean checkout. The stages of this session were built by
-  the same make targets in a kept build folder; where only later stages' inputs had changed, the
-  earlier stages were kept and their input hashes renewed by hand.
-- The cell count is about 60% over the plan (listed in `signoff/pending`). Six and seven lanes miss
-  the throughput or the loop.
-- Three mutants survive (28 of 30 and 19 of 20 caught). Our reading of the RTL is that none of
-  them can change a port, but that is an argument, not a proof (top run 001).
-- Some clock gates stay up to 30 ps behind the ungated flops (85 ps for one in top run 004), and
-  the hold repair after the tree adds 5,900 to 11,100 buffers, most at the SRAMs' data pins.
+- `make signoff` has not been run from a clean checkout. The stages were built by the same make
+  targets in a kept build folder; where only later stages' inputs had changed, the earlier stages
+  were kept and their input hashes renewed by hand.
+- The cell count is about 60% over the plan. Six and seven lanes miss the throughput or the loop.
+- Mutants: 28 of 30 and 19 of 20 caught in the first count (top run 001); the sign-off draw of run
+  011 caught 93.3%, with two survivors named in its report. Our reading of the RTL is that none of
+  them can change a port, but that is an argument, not a proof.
+- The hold repair after the tree still adds about 7,700 buffers, 1,051 of them at the first
+  pass-through station, whose clock comes near the mean at the fast corner.
 
 ## Building and testing
 
