@@ -75,7 +75,11 @@ Open (each a row in `signoff/pending`):
   top has not been routed again with it at the commit these figures come from.
 - Timing after routing: setup -34.2 ps at SS on 7 endpoints, hold -12.8 ps at FF on 108 endpoints,
   231 pins over the slew limit at SS, and a clock slew of 160.7 ps at TT on 91 cluster-store pins.
-  No ECO stage exists yet. Flat timing across both levels gives the same figures.
+  Flat timing across both levels gives the same figures. An ECO stage, `flow/scripts/eco_top.tcl`,
+  is written but not yet in `make`. Tried on run 011's routed database, its repair reached setup
+  +0.7 ps, hold +3.0 ps and no slew miss in the resizer's view (174 buffers, 294 hold buffers, 20
+  cells resized, 3,778 nets to reroute). Its detailed route was stopped when it and the main run's
+  router together ran out of memory (about 28 GB each), so it has not produced a routed result.
 - Crossings: each reset synchronizer's first stage also drives the ready flops (`reset_next_n`),
   which a two-flop synchronizer must not. The fix is a third stage in `trc_reset_sync`, an RTL
   change after freeze with this sign-off report as its reason. It has not been made.
