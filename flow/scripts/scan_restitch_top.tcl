@@ -264,7 +264,13 @@ foreach entry $links {
       incr loads
     }
   }
+  # A port and its net share a name in the written netlist. A net that keeps the port's name after
+  # the port leaves it would be joined to the port again there, with two drivers.
+  set old_net [$tail getNet]
   $tail disconnect
+  if {[string match *dbBTerm $tail] && $old_net ne "NULL" && [$old_net getName] eq [$tail getName]} {
+    $old_net rename "scan_out_logic_$chain"
+  }
   if {[string match *dbBTerm $tail] && $loads > 0} {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     set box [[lindex [$tail getBPins] 0] getBBox]
