@@ -71,8 +71,12 @@ Open (each a row in `signoff/pending`):
 - Run 011's final netlist is not equivalent to the synthesized one: the scan restitch after the
   tree had moved a port buffer that also fed `pt_out[119]`'s output logic onto another flop. This
   fails equiv, rtl and every final-netlist bench run, and so power and IR drop, which need the
-  workload's activity. The restitch is fixed (b16769b) and also buffers each chain end's port; the
-  top has not been routed again with it at the commit these figures come from.
+  workload's activity. The restitch is fixed (b16769b, 483e23d): it keeps shared buffers, buffers
+  each chain end's port and renames the net that a moved port leaves, which otherwise rejoins the
+  port in the written netlist. On run 012's global-routed database, with the rename applied by
+  script, equiv passes every item and structure passes. No routed top has been built with both
+  fixes yet. The rtl check still finds 313 registers that it cannot pair with the RTL after
+  synthesis (pair_sum_q, index1_q), which is not yet explained.
 - Timing after routing: setup -34.2 ps at SS on 7 endpoints, hold -12.8 ps at FF on 108 endpoints,
   231 pins over the slew limit at SS, and a clock slew of 160.7 ps at TT on 91 cluster-store pins.
   Flat timing across both levels gives the same figures. An ECO stage, `flow/scripts/eco_top.tcl`,
