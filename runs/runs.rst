@@ -157,3 +157,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0 (stock)
      - 0
      - 9,504
+   * - top-012
+     - schorl_trc
+     - b16769b
+     - global route; equiv and structure checked there; detailed routing unfinished
+     - not measured
+     - not measured
+     - not measured
+     - 0 (stock)
+     - 1 (iteration 39, not final)
+     - not measured
