@@ -11,6 +11,10 @@ from run 010 (same front inputs). Then, on the GDS and final netlist::
     python3 scripts/vt_share.py
     python3 scripts/scan_shift.py $R/6_final.v $L/6_final.v --out build/scan-shift/top
     python3 scripts/flat_timing.py --out build/flat-timing/top --threads 2
+    python3 scripts/bus_plan.py --odb build/top-011/6_final.odb --spef build/top-011/6_final.spef --run top-011
+
+``build/top-011`` is a copy of this run's final database and SPEF, kept aside before run 012
+rebuilt ``build/top``; ``doc/bus_plan.rst`` names it.
 
 Cause and fix
 -------------
