@@ -1,5 +1,5 @@
 # ASYNCHRONOUS RESETS
-# rst_n and presetn are asynchronous and each enters only through its two-flop synchronizer, so the wire to
+# rst_n and presetn are asynchronous and each enters only through its own synchronizer, so the wire to
 # the first stage is bounded to one core period in place of a budget, and has no hold check.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -78,8 +78,8 @@ First review
    * - DR-10
      - A handshake completes into logic that is being reset.
      - medium
-     - ``cl_ready`` and ``pready`` take the first stage of their reset synchronizer and fall one edge
-       before the reset reaches the logic.
+     - ``cl_ready`` and ``pready`` take the second stage of their three-stage reset synchronizer and
+       fall one edge before the reset reaches the logic. The first stage feeds only the second.
      - ``reset_core``, ``reset_apb``, ``reset_both``
    * - DR-11
      - Mirrored column pairs give four channels, not seven, and rows beside a macro need 14 um.

@@ -369,10 +369,11 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous. In scan shift both run at 100 MHz with ``scan_en`` high.
-Every register uses a synchronous reset behind a two-flop synchronizer in its own domain, because
-no ASAP7 scan flop has an asynchronous reset. The ready outputs take the first stage of their
+Every register uses a synchronous reset behind a three-flop synchronizer in its own domain, because
+no ASAP7 scan flop has an asynchronous reset. The ready outputs take the second stage of their
 synchronizer, so ``cl_ready`` and ``pready`` fall one edge before the reset reaches the logic behind
-them and no transfer completes into logic that is being reset.
+them and no transfer completes into logic that is being reset. The first stage feeds only the
+second, so the first two stages form a plain two-flop synchronizer.
 
 .. list-table::
    :header-rows: 1

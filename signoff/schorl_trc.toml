@@ -38,7 +38,7 @@ model = ["rtl/sim/fakeram7_64x256.v"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside resets, each through its own two-flop synchronizer"
+reason = "outside resets, each through its own synchronizer, whose first two stages are a plain two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"

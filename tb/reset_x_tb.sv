@@ -6,6 +6,7 @@ module reset_x_tb;
   localparam real CORE_RESET_NS = 60.0;
   localparam real APB_RESET_NS = 70.0;
   localparam real PCLK_NS = 10.0;
+  localparam int RESET_STAGES = 3;  // flops in each reset synchronizer
   localparam real CORE_ALONE_AT_NS = 400.0;
   localparam real APB_ALONE_AT_NS = 800.0;
   localparam real END_NS = 1200.0;
@@ -103,17 +104,17 @@ module reset_x_tb;
 
   always @(posedge clk) begin
     if (!rst_n) core_edges = core_edges + 1;
-    if (core_edges >= 3) core_armed = 1'b1;
+    if (core_edges >= RESET_STAGES + 1) core_armed = 1'b1;
   end
 
   always @(posedge pclk) begin
     if (!presetn) apb_edges = apb_edges + 1;
-    if (apb_edges >= 3) apb_armed = 1'b1;
+    if (apb_edges >= RESET_STAGES + 1) apb_armed = 1'b1;
   end
 
   // CHECKS
-  // From the third edge after its reset first falls, every control output is 0 or 1 at each falling edge of
-  // its clock. From the second edge of a reset on, the ready output of that domain is 0. scan_out is not
+  // From the edge after its synchronizer has filled, every control output is 0 or 1 at each falling edge of
+  // its clock. From the edge that fills it on, the ready output of that domain is 0. scan_out is not
   // checked: with scan_en low it shows the last flop of each chain, which holds data, and the synthesized
   // netlist still ties it low because the chains are stitched after floorplan.
   integer samples = 0;
@@ -135,7 +136,7 @@ module reset_x_tb;
       known("cl_ready", cl_ready);
       known("out_valid", out_valid);
     end
-    if (!rst_n && core_edges >= 2 && cl_ready !== 1'b0) violation("cl_ready", cl_ready, "expected 0 in reset");
+    if (!rst_n && core_edges >= RESET_STAGES && cl_ready !== 1'b0) violation("cl_ready", cl_ready, "expected 0 in reset");
   end
 
   always @(negedge pclk) begin
@@ -143,7 +144,7 @@ module reset_x_tb;
       known("pready", pready);
       known("pslverr", pslverr);
     end
-    if (!presetn && apb_edges >= 2 && pready !== 1'b0) violation("pready", pready, "expected 0 in reset");
+    if (!presetn && apb_edges >= RESET_STAGES && pready !== 1'b0) violation("pready", pready, "expected 0 in reset");
   end
 
   // FIRST RISE OF cl_ready AFTER EACH CORE RESET
@@ -165,7 +166,7 @@ module reset_x_tb;
   initial begin
     #(END_NS);
     if (!core_armed || !apb_armed) begin
-      $display("reset_x_tb: FAIL a reset never reached its third edge");
+      $display("reset_x_tb: FAIL a reset never filled its synchronizer");
     end else if (violations > 0) begin
       $display("reset_x_tb: FAIL %0d of %0d samples", violations, samples);
     end else begin

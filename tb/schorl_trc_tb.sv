@@ -8,6 +8,7 @@ module schorl_trc_tb;
   localparam int MEMORY_ACCESS_CYCLES = 6; // TS_CMD write
   localparam int LOCAL_ACCESS_CYCLES = 2; // ID, and errors found in pclk
   localparam real RESET_NS = 40.0;        // shortest reset of either domain
+  localparam int RESET_STAGES = 3;        // flops in each reset synchronizer
   localparam real PCLK_NS = 10.0;
   localparam int APB_TIMEOUT = 64;        // pclk cycles
   localparam int DRAIN_POLLS = 200;
@@ -274,7 +275,7 @@ module schorl_trc_tb;
       core_in_reset = 1'b0;
       core_rise_edge = cycle;
     end
-    if (core_in_reset && cycle == core_fall_edge + 2) begin
+    if (core_in_reset && cycle == core_fall_edge + RESET_STAGES) begin
       accepts_barred = 1'b1;
       hold_known = 1'b1;
       new_epoch();
@@ -282,7 +283,8 @@ module schorl_trc_tb;
   endfunction
 
   function automatic bit core_quiet_window();
-    return (core_in_reset && cycle >= core_fall_edge + 3) || (!core_in_reset && cycle <= core_rise_edge + 1);
+    return (core_in_reset && cycle >= core_fall_edge + RESET_STAGES + 1) ||
+           (!core_in_reset && cycle <= core_rise_edge + RESET_STAGES - 1);
   endfunction
 
   function automatic void watch_cluster_port();
@@ -349,7 +351,7 @@ module schorl_trc_tb;
 
   function automatic void watch_output_port();
     int index;
-    if (armed && out_stalled && !core_in_reset && cycle > core_rise_edge + 2) begin
+    if (armed && out_stalled && !core_in_reset && cycle > core_rise_edge + RESET_STAGES) begin
       if (!out_valid)
         fail("out_valid withdrawn before the word was taken");
       if (out_data != out_prev)
@@ -439,7 +441,8 @@ module schorl_trc_tb;
       apb_in_transfer = 1'b1;
     end
     if (psel && penable && pready && armed) begin
-      if ((apb_in_reset && pcycle >= apb_fall_edge + 2) || (!apb_in_reset && pcycle <= apb_rise_edge + 1))
+      if ((apb_in_reset && pcycle >= apb_fall_edge + RESET_STAGES) ||
+          (!apb_in_reset && pcycle <= apb_rise_edge + RESET_STAGES - 1))
         fail("APB transfer completed while the APB logic is in reset");
       if (pslverr && !pwrite && prdata != '0)
         fail($sformatf("prdata 0x%08x with pslverr", prdata));
