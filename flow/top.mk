@@ -12,12 +12,13 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	LANE_VIEWS=$(LANE_VIEWS) TOP_FLOORPLAN=$(TOP_FLOORPLAN)
 
-.PHONY: top-inputs top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-inputs top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 
 # INPUT CONTENT
 # As for the lane, stages are kept while the content of their inputs is unchanged. The placement stages
 # hang on the front inputs, the lane's views among them, the clock tree on the back inputs too, global
-# routing on the routing inputs as well, and detailed routing and the GDS on the finish inputs.
+# routing on the routing inputs as well, detailed routing and the GDS on the finish inputs, and the
+# ECO after routing, with the GDS, on its script as well.
 TOP_FRONT_INPUTS = flow/top/command.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
 	$(sort $(wildcard constraints/schorl_trc*.sdc)) flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
 	flow/scripts/tapcell_top.tcl flow/scripts/pdn_top.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/slice_registers_top.tcl \
@@ -27,6 +28,7 @@ TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_c
 	flow/scripts/scan_restitch_top.tcl
 TOP_GRT_INPUTS = flow/scripts/pre_grt_top.tcl
 TOP_FINISH_INPUTS = flow/top/finish.mk $(LANE_VIEWS)/trc_mac_lane.gds
+TOP_ECO_INPUTS = flow/scripts/eco_top.tcl
 
 top-inputs: lane-views
 	mkdir -p $(TOP_WORK)
@@ -34,6 +36,7 @@ top-inputs: lane-views
 	cat $(TOP_WORK)/front.new $(TOP_BACK_INPUTS) | sha256sum > $(TOP_WORK)/back.new
 	cat $(TOP_WORK)/back.new $(TOP_GRT_INPUTS) | sha256sum > $(TOP_WORK)/grt.new
 	cat $(TOP_WORK)/grt.new $(TOP_FINISH_INPUTS) | sha256sum > $(TOP_WORK)/finish.new
+	cat $(TOP_WORK)/finish.new $(TOP_ECO_INPUTS) | sha256sum > $(TOP_WORK)/eco.new
 	if ! cmp -s $(TOP_WORK)/front.new $(TOP_WORK)/front.sha; then \
 		rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_FLOORPLAN); \
 	elif ! cmp -s $(TOP_WORK)/back.new $(TOP_WORK)/back.sha; then \
@@ -41,13 +44,19 @@ top-inputs: lane-views
 	elif ! cmp -s $(TOP_WORK)/grt.new $(TOP_WORK)/grt.sha; then \
 		rm -f $(TOP_RESULTS)/[56]_* $(TOP_RESULTS)/route.guide $(TOP_WORK)/logs/asap7/schorl_trc/base/[56]_* $(TOP_REPORTS)/[56]_*; \
 	elif ! cmp -s $(TOP_WORK)/finish.new $(TOP_WORK)/finish.sha; then \
-		rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* \
-			$(TOP_WORK)/logs/asap7/schorl_trc/base/5_[23]_* $(TOP_WORK)/logs/asap7/schorl_trc/base/6_* $(TOP_REPORTS)/6_*; \
+		rm -f $(TOP_RESULTS)/5_[234]_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* \
+			$(TOP_WORK)/logs/asap7/schorl_trc/base/5_[234]_* $(TOP_WORK)/logs/asap7/schorl_trc/base/6_* \
+			$(TOP_REPORTS)/5_[234]_* $(TOP_REPORTS)/6_*; \
+	elif ! cmp -s $(TOP_WORK)/eco.new $(TOP_WORK)/eco.sha; then \
+		rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* \
+			$(TOP_WORK)/logs/asap7/schorl_trc/base/5_4_* $(TOP_WORK)/logs/asap7/schorl_trc/base/6_* \
+			$(TOP_REPORTS)/5_4_* $(TOP_REPORTS)/6_*; \
 	fi
 	mv $(TOP_WORK)/front.new $(TOP_WORK)/front.sha
 	mv $(TOP_WORK)/back.new $(TOP_WORK)/back.sha
 	mv $(TOP_WORK)/grt.new $(TOP_WORK)/grt.sha
 	mv $(TOP_WORK)/finish.new $(TOP_WORK)/finish.sha
+	mv $(TOP_WORK)/eco.new $(TOP_WORK)/eco.sha
 	stamp=$$(date +%s); find $(TOP_WORK) -type f -exec touch -d @$$stamp {} +
 
 top-synth: top-inputs
@@ -78,6 +87,15 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_MAKE) route
 
+# The ECO repairs the routed database with extracted parasitics and routes only the nets that it
+# changed. The GDS is made from its result, which takes the routed database's name.
+top-eco: top-route
+	test -f $(TOP_RESULTS)/5_4_eco.odb || $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(TOP_RESULTS)/5_4_eco.odb
+	cmp -s $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb || \
+		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+
 # As for the lane, a kept GDS is not merged again.
-top-final: top-route
+top-final: top-eco
 	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_MAKE) finish

@@ -8,12 +8,13 @@ set block [ord::get_db_block]
 # database this gave sign-off's slack exactly (-34.24 ps setup, -12.78 ps hold).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 set before {}
 foreach inst [$block getInsts] {
@@ -52,7 +53,23 @@ dict for {name net} $touched {
 }
 utl::info FLW 990 "eco_top: [dict size $touched] nets touched, $destroyed wires destroyed"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# REPAIRED TIMING
+# Extracted again from the new wires, for the run record.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
