@@ -100,6 +100,15 @@ what = "unread_input"
 names = ["penable"]
 reason = "the slave starts a transfer on psel in the setup phase and ends it with pready; APB puts the access phase exactly one pclk later, so penable carries nothing new"
 
+# SYNTHESIS
+[[retimed]]
+registers = [
+  "u_prop.pair_sum_q*",
+  "u_prop.u_recip.u_scale_first.distance_q*",
+  "u_prop.u_recip.u_scale_second.distance_q*"
+]
+reason = "Yosys names the bits of these unpacked register arrays by one running index (distance_q[0][6] is distance_q[1][0]), so they have no partner by name"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
