@@ -109,6 +109,10 @@ registers = [
 ]
 reason = "Yosys names the bits of these unpacked register arrays by one running index (distance_q[0][6] is distance_q[1][0]), so they have no partner by name"
 
+[[retimed]]
+registers = ["u_rans.table_writing*"]
+reason = "table_writing[0][1] and table_writing[1][1] always load the same value, so Yosys keeps one flip-flop for both, and pairing by name leaves the merged copy without a partner; these four are paired by behaviour"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
