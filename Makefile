@@ -1,6 +1,8 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# With --record, a run writes its figures to runs/signoff.csv, the reference of the record check
+SIGNOFF_RECORD ?=
 LANES ?= 8
 
 include flow/lane.mk
@@ -49,10 +51,10 @@ check-floorplan: top-place
 signoff: signoff-lane signoff-top checks
 
 signoff-lane: lane-views
-	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-top: lane-views top-final
-	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # OWN CHECKS
 checks: scan-shift reset-x flat-timing vt-share start-utilization ir-split bus-plan

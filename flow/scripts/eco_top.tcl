@@ -21,9 +21,148 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# CLOCK SINKS
+# Sign-off holds the registers on port paths within 55.5 ps (5% of the period) of the mean clock
+# arrival at every corner, and the clock pins' slew to 60 ps at the typical corner. On run top-013's
+# routed database the port registers' leaves that the clock balance had moved up the tree came 56 to
+# 67 ps early at SS, a chain end on a gated branch 90 ps early, and 14 pins at the far end of gated
+# and edge leaves, 50 to 80 um from their buffer, had 60 to 80 ps of slew at TT (3 to 20% more at
+# SS). Early leaves get a buffer in front of their sinks, late port registers move to the net ahead
+# of their leaf buffer, and far flops with more than 50 ps of slew at SS get a buffer of their own.
+# The lanes' and SRAMs' clock pins are left where the clock balance put them.
+global_route -start_incremental
+set clock_buffer BUFx24_ASAP7_75t_L
+set skew_aim 45.0
+set slew_aim 50.0
+set clock_nets {}
+
+# A new clock buffer between a net and some of its loads. insert_buffer stopped with a crash on
+# these clock nets, so the cell and its net are made in the database.
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set clock_buffers 0
+proc buffer_loads {net iterms x y} {
+  set block [ord::get_db_block]
+  incr ::clock_buffers
+  set name "eco_clkbuf_$::clock_buffers"
+  set inst [odb::dbInst_create $block $::buffer_master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "eco_clknet_$::clock_buffers"]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  dict set ::clock_nets [$net getName] $net
+  dict set ::clock_nets [$output getName] $output
+}
+
+set clock_pins [all_registers -clock clk -edge_triggered -clock_pins]
+set clk_pins {}
+foreach pin $clock_pins {
+  dict set clk_pins [get_full_name $pin] 1
+}
+set arrivals [lmap pin $clock_pins {get_property $pin arrival_max_rise}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+utl::info FLW 991 [format "eco_top: %d clk register pins, mean arrival %.1f ps at the slow corner" \
+  [llength $clock_pins] $mean]
+
+# Scan ports are left out, as in the function mode, where scan_en holds the scan muxes.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^scan_} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set port_registers [concat \
+  [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+
+proc port_clock_pins {} {
+  set pins {}
+  foreach cell $::port_registers {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[dict exists $::clk_pins [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Early port registers: one buffer stage on their leaf, at most twice.
+set buffered 0
+for {set round 0} {$round < 2} {incr round} {
+  set early_nets {}
+  foreach pin [port_clock_pins] {
+    if {[get_property $pin arrival_max_rise] < $mean - $skew_aim} {
+      set net [get_nets -of_objects $pin]
+      dict set early_nets [get_full_name $net] $net
+    }
+  }
+  dict for {name net} $early_nets {
+    set db_net [sta::sta_to_db_net $net]
+    lassign [[[$db_net getFirstOutput] getInst] getLocation] x y
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    buffer_loads $db_net $loads $x $y
+    incr buffered
+  }
+}
+
+# Late port registers: onto the net that feeds their leaf buffer.
+set moved 0
+foreach pin [port_clock_pins] {
+  if {[get_property $pin arrival_max_rise] <= $mean + $skew_aim} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  set parent [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  dict set clock_nets [$net getName] $net
+  dict set clock_nets [$parent getName] $parent
+  incr moved
+}
+
+# Far sinks with a slow edge: a buffer at their centre.
+set split 0
+set slow_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![regexp {/CLK$} [get_full_name $pin]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $slew_aim} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {name pins} $slow_pins {
+  set xs 0.0
+  set ys 0.0
+  set loads {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend loads $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set count [llength $pins]
+  buffer_loads [[lindex $loads 0] getNet] $loads [expr {$xs / $count}] [expr {$ys / $count}]
+  incr split
+}
+utl::info FLW 992 "eco_top: $buffered early leaves buffered, $moved late port registers moved, $split slow clock nets split"
+report_worst_slack -max
+report_worst_slack -min
+
 # REPAIR
 # Buffers are not removed, so that every net whose pins change belongs to a cell that changed.
-global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 3 -skip_buffer_removal -max_buffer_percent 5
@@ -38,10 +177,13 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $clock_nets {
+  dict set touched $name $net
 }
 set destroyed 0
 dict for {name net} $touched {

@@ -29,10 +29,13 @@ Figures are from commit d2e425a and top run 011 (the first routed top), unless a
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit e6a9699, which has not changed since. Until top run 011
-every failure was in the flow (clock tree, placement regions, pin access, legalization). Run 011's
-crossings check calls for one change, a third stage in the reset synchronizer, which is open. The outline that the 52% starting utilization gives is fixed in
-`flow/floorplan_top.py` (commit 126af3e):
+RTL freeze was declared on the RTL of commit e6a9699. Until top run 011 every failure was in the
+flow (clock tree, placement regions, pin access, legalization). One change has been made since,
+with run 011's crossings report as its reason: both reset synchronizers' first stages also drove
+the ready flops. Commit 85c05f1 adds a third stage to `trc_reset_sync`, so the ready flops take the
+second stage and the logic the third, and the first stage feeds only the second. The ready outputs
+still fall one edge before the reset reaches the logic. The outline that the 52% starting
+utilization gives is fixed in `flow/floorplan_top.py` (commit 126af3e):
 
 | item | area (um2) |
 |---|---|
@@ -41,6 +44,9 @@ crossings check calls for one change, a third stage in the reset synchronizer, w
 | 19 SRAMs | 12,792.0 |
 | total | 23,129.2 |
 | core at 52%, 1.6:1, rounded to rows and sites: 266.598 x 166.860 um | 44,484.5 (51.99%) |
+
+On the RTL of 85c05f1, `scripts/start_utilization.py` gives 7,298.7 um2 for the top's cells
+(55,547 cells) and 3,038.8 um2 for the lanes, 23,129.5 um2 in all and again 51.99% of the core.
 
 The die is 268.758 x 169.020 um with a 1.08 um margin, and both levels are built on it: the lane
 keeps its own 17.28 x 43.74 um outline, which the top's area already counts. A later RTL change
