@@ -169,7 +169,9 @@ repair_timing -hold -hold_margin 3 -skip_buffer_removal -max_buffer_percent 5
 detailed_placement -max_displacement {200 50}
 
 # REROUTE
-# The router keeps every wire that stands. The nets of new, resized or moved cells lose theirs.
+# The router keeps every wire that stands. The signal nets of new, resized or moved cells lose theirs,
+# and so do the clock nets that the clock steps above changed. With the clock nets of every moved
+# flop rerouted as well, incremental global routing had not ended after 35 minutes.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -177,7 +179,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set touched [$net getName] $net
     }
   }
