@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
 # routed database the port registers' leaves that the clock balance had moved up the tree came 56 to
 # 67 ps early at SS, a chain end on a gated branch 90 ps early, and 14 pins at the far end of gated
 # and edge leaves, 50 to 80 um from their buffer, had 60 to 80 ps of slew at TT (3 to 20% more at
-# SS). Early leaves get a buffer in front of their sinks, late port registers move to the net ahead
-# of their leaf buffer, and far flops with more than 50 ps of slew at SS get a buffer of their own.
-# The lanes' and SRAMs' clock pins are left where the clock balance put them.
+# SS). Late port registers move to the net ahead of their leaf buffer, and far flops with more than
+# 50 ps of slew at SS get a buffer of their own. The lanes' and SRAMs' clock pins are left where the
+# clock balance put them. Early leaves are left as they are: with a buffer in front of each of the 20
+# early port-register leaves, most of them at the crowded first pass-through station, incremental
+# global routing had not ended after 20 minutes.
 global_route -start_incremental
 set clock_buffer BUFx24_ASAP7_75t_L
 set skew_aim 45.0
@@ -92,30 +94,6 @@ proc port_clock_pins {} {
   return $pins
 }
 
-# Early port registers: one buffer stage on their leaf, at most twice.
-set buffered 0
-for {set round 0} {$round < 2} {incr round} {
-  set early_nets {}
-  foreach pin [port_clock_pins] {
-    if {[get_property $pin arrival_max_rise] < $mean - $skew_aim} {
-      set net [get_nets -of_objects $pin]
-      dict set early_nets [get_full_name $net] $net
-    }
-  }
-  dict for {name net} $early_nets {
-    set db_net [sta::sta_to_db_net $net]
-    lassign [[[$db_net getFirstOutput] getInst] getLocation] x y
-    set loads {}
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    buffer_loads $db_net $loads $x $y
-    incr buffered
-  }
-}
-
 # Late port registers: onto the net that feeds their leaf buffer.
 set moved 0
 foreach pin [port_clock_pins] {
@@ -157,7 +135,7 @@ dict for {name pins} $slow_pins {
   buffer_loads [[lindex $loads 0] getNet] $loads [expr {$xs / $count}] [expr {$ys / $count}]
   incr split
 }
-utl::info FLW 992 "eco_top: $buffered early leaves buffered, $moved late port registers moved, $split slow clock nets split"
+utl::info FLW 992 "eco_top: $moved late port registers moved, $split slow clock nets split"
 report_worst_slack -max
 report_worst_slack -min
 
