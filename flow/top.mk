@@ -18,7 +18,7 @@ TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 # As for the lane, stages are kept while the content of their inputs is unchanged. The placement stages
 # hang on the front inputs, the lane's views among them, the clock tree on the back inputs too, global
 # routing on the routing inputs as well, detailed routing and the GDS on the finish inputs, and the
-# ECO after routing, with the GDS, on its script as well.
+# ECO after routing on its script as well.
 TOP_FRONT_INPUTS = flow/top/command.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
 	$(sort $(wildcard constraints/schorl_trc*.sdc)) flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
 	flow/scripts/tapcell_top.tcl flow/scripts/pdn_top.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/slice_registers_top.tcl \
@@ -88,14 +88,13 @@ top-route: top-grt
 	$(TOP_MAKE) route
 
 # The ECO repairs the routed database with extracted parasitics and routes only the nets that it
-# changed. The GDS is made from its result, which takes the routed database's name.
+# changed, into 5_4_eco.odb. It is not yet part of the GDS: on run top-013 its detailed routing
+# started from 2.7 million violations, lost the connection of 460 nets and crashed.
 top-eco: top-route
 	test -f $(TOP_RESULTS)/5_4_eco.odb || $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
-	cmp -s $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb || \
-		cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 # As for the lane, a kept GDS is not merged again.
-top-final: top-eco
+top-final: top-route
 	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_MAKE) finish

@@ -41,12 +41,6 @@ modes = ["func"]
 reason = "outside resets, each through its own synchronizer, whose first two stages are a plain two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "while shifting, the synchronizers' scan muxes pass chain data as well as the reset"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regfile/u_apb_if/request$*"]
 reason = "APB request level into clk"
