@@ -583,7 +583,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$lanes ne $wanted_lanes} {
     fail "chain $chain passes through lanes '$lanes', not '$wanted_lanes'"
   }
-  if {[regexp {stage1_q|reset_next_n} $last]} {
+  if {[regexp {stage1_q} $last]} {
     fail "chain $chain ends on the synchronizer stage $last"
   }
   incr chained $length

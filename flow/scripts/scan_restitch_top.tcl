@@ -196,7 +196,7 @@ if {$total != $scan_flops} {
 set first_stages {}
 foreach entry $links {
   foreach flop [lindex $entry 3] {
-    if {![regexp {stage1_q|reset_next_n} [$flop getName]]} continue
+    if {![regexp {stage1_q} [$flop getName]]} continue
     set second [second_stage $flop]
     if {$second eq ""} {
       utl::warn FLW 984 "scan_restitch_top: no second stage found for [$flop getName]"
@@ -243,7 +243,7 @@ foreach entry $links {
   }
   set order $placed
   set last [lindex $order end]
-  if {[regexp {stage1_q|reset_next_n} [$last getName]] && [llength $order] > 1} {
+  if {[regexp {stage1_q} [$last getName]] && [llength $order] > 1} {
     set order [linsert [lrange $order 0 end-1] end-1 $last]
   }
 

@@ -123,7 +123,7 @@ set lengths {}
 for {set chain 0} {$chain <= $apb_chain} {incr chain} {
   set order [lindex $orders $chain]
   set last [lindex $order end]
-  if {[regexp {stage1_q|reset_next_n} [$last getName]] && [llength $order] > 1} {
+  if {[regexp {stage1_q} [$last getName]] && [llength $order] > 1} {
     set order [linsert [lrange $order 0 end-1] end-1 $last]
   }
   set previous [lindex $heads $chain]
