@@ -167,3 +167,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0 (stock)
      - 1 (iteration 39, not final)
      - not measured
+   * - top-013
+     - schorl_trc
+     - 85c05f1
+     - rebuilt from an empty build folder; GDS and full sign-off (20 pass, open: ir, slack, clocks, electrical); ECO routing failed
+     - -45.6 (sign-off)
+     - -85.6 (sign-off, 3 endpoints)
+     - -18.6 (sign-off, 286 endpoints)
+     - 0 (stock)
+     - 0
+     - 9,586

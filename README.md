@@ -7,25 +7,25 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![routed top, run top-011: M2 blue, M3 green, M4 red, M5 yellow](runs/top-011.png)
+![routed top, run top-013: M2 blue, M3 green, M4 red, M5 yellow](runs/top-013.png)
 
 ## Targets and results
 
-Figures are from commit d2e425a and top run 011 (the first routed top), unless a row names another;
-`runs/runs.rst` lists every run.
+Figures are from commit 85c05f1 and top run 013 (rebuilt from an empty build folder), unless a row
+names another; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -34.2 ps on 7 cluster-store endpoints at sign-off, routed, before any ECO | lane-003, top-011 |
-| hold at FF | met | lane +14.9 ps; top -12.8 ps on 108 endpoints at sign-off | lane-003, top-011 |
-| throughput | at least 112 M clusters/s | 112.4 (bench `workload`, RTL) | top-011 sign-off |
-| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-011 sign-off, bench fix 443d0d6 |
-| pass-through | exactly 2 cycles, bit-exact | 2 in RTL; the routed netlist of top-011 breaks `pt_out[119]` (scan restitch fault, fixed in the flow at b16769b) | top-011 |
-| SLVT share | at most 32% of cells | 0.00% of 94,258 cells over both final netlists | `scripts/vt_share.py`, top-011 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -45.6 ps on 3 cluster-store endpoints at sign-off, routed, without an ECO | lane sign-off, top-013 |
+| hold at FF | met | lane +14.9 ps; top -18.6 ps on 286 endpoints at sign-off | lane sign-off, top-013 |
+| throughput | at least 112 M clusters/s | 112.4 (bench `workload`; the final netlist passes every bench run) | top-013 sign-off |
+| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-013 sign-off |
+| pass-through | exactly 2 cycles, bit-exact | 2, in RTL and in the final netlist | top-013 sign-off |
+| SLVT share | at most 32% of cells | 0.00% of 95,490 cells over both final netlists | `scripts/vt_share.py`, top-013 |
 | starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
-| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top not run, since its workload simulation fails | lane sign-off (lane inputs as at 534aeaa), top-011 |
-| cell count | about 50,000 | 80,210 synthesized (top 55,570 and 8 lanes of 3,080), a listed miss | top-001 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL, 18 checks pass (drc, lvs and routing among them), 11 fail | lane sign-off, top-011 |
+| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top 3.85% (VSS) and 3.74% (VDD), a miss | lane sign-off, top-013 |
+| cell count | about 50,000 | 80,187 synthesized (top 55,547 and 8 lanes of 3,080), a listed miss | top-013 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL with 20 checks passed and ir, slack, clocks and electrical open (the other five failures were pending rows left with nothing to cover, since removed) | lane sign-off, top-013 |
 
 ## RTL freeze
 
@@ -56,57 +56,49 @@ needs a reason from a report, a review or a failing test.
 
 The design is **not signed off**. Closed:
 
-- The lane `trc_mac_lane` gives SIGNOFF PASS on all 27 checks at the present RTL, with its figures
-  in `runs/signoff.csv`.
-- The top's function checks pass: design, all eleven bench runs against the reference model,
-  coverage and mutants, all in CI (`signoff run --only lock,design,bench,mutants,coverage`). The
-  goals pass since the bench's loop figure leaves out tracks stalled by a hold (443d0d6).
-- The top is routed to GDS with no router or DRC violation (top run 011). Its detailed routing had
-  stalled on a spot at the first pass-through station, which 2,167 hold buffers had filled. The
-  clock balance now clocks the registers that sample input ports ahead of the mean, and routing
-  finished in 84 minutes.
-- Sign-off of the top passes drc, lvs, routing, grid, placement, macros, parasitics, corners, sdc,
-  constrained, exceptions, bench, coverage, mutants, size, design, lock and levels (top run 011).
-- Own checks on the routed top: SLVT share 0.00% and scan shift through all 17 chains pass. The
-  bus plan in `doc/bus_plan.rst` is generated from run 011's database.
-- Our own checks exist and each was seen to fail on a bad input (see below). Four-state reset (gate
-  netlist and RTL), starting utilization, and the floorplan and scan rules pass.
+- The lane `trc_mac_lane` gives SIGNOFF PASS on all 27 checks at the present RTL, rebuilt from an
+  empty build folder in this run's session, with its figures in `runs/signoff.csv`.
+- The top's function checks pass: design, all bench runs against the reference model, coverage and
+  mutants, all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
+- The reset synchronizers have a third stage (85c05f1), and crossings passes (top run 013).
+- The final netlist of top run 013 matches the synthesized netlist (equiv) and the RTL (rtl), and
+  passes every bench run (gatesim). The rtl check pairs the unpacked register arrays that Yosys
+  renames and the merged SRAM write-enable registers through `[[retimed]]` entries, each with its
+  reason; a sequential induction on the write-enable cone showed those enables equal.
+- Sign-off of the top passes 20 checks, among them drc, lvs, routing, structure, crossings, power,
+  gatesim, equiv, rtl and goals (top run 013).
+- Own checks: SLVT share 0.00%, the lane's scan shift, four-state reset (gate netlist and RTL, with
+  the synchronizer's depth as one parameter), starting utilization, and the floorplan and scan
+  rules pass. Each own check was seen to fail on a bad input (see below).
 
 Open (each a row in `signoff/pending`):
 
-- Run 011's final netlist is not equivalent to the synthesized one: the scan restitch after the
-  tree had moved a port buffer that also fed `pt_out[119]`'s output logic onto another flop. This
-  fails equiv, rtl and every final-netlist bench run, and so power and IR drop, which need the
-  workload's activity. The restitch is fixed (b16769b, 483e23d): it keeps shared buffers, buffers
-  each chain end's port and renames the net that a moved port leaves, which otherwise rejoins the
-  port in the written netlist. On run 012's global-routed database, with the rename applied by
-  script, equiv passes every item and structure passes. No routed top has been built with both
-  fixes yet. The rtl check still finds 313 registers that it cannot pair with the RTL after
-  synthesis (pair_sum_q, index1_q), which is not yet explained.
-- Timing after routing: setup -34.2 ps at SS on 7 endpoints, hold -12.8 ps at FF on 108 endpoints,
-  231 pins over the slew limit at SS, and a clock slew of 160.7 ps at TT on 91 cluster-store pins.
-  Flat timing across both levels gives the same figures. An ECO stage, `flow/scripts/eco_top.tcl`,
-  is written but not yet in `make`. Tried on run 011's routed database, its repair reached setup
-  +0.7 ps, hold +3.0 ps and no slew miss in the resizer's view (174 buffers, 294 hold buffers, 20
-  cells resized, 3,778 nets to reroute). Its detailed route was stopped when it and the main run's
-  router together ran out of memory (about 28 GB each), so it has not produced a routed result.
-- Crossings: each reset synchronizer's first stage also drives the ready flops (`reset_next_n`),
-  which a two-flop synchronizer must not. The fix is a third stage in `trc_reset_sync`, an RTL
-  change after freeze with this sign-off report as its reason. It has not been made.
-- The bus plan fails 7 of 44 rules: the router was given no layer plan, so the pass-through has
-  22.6% of its wire on M7 against 90% planned, and some read slice, write and output registers stand
+- Timing as routed: setup -45.6 ps at SS (3 endpoints), hold -18.6 ps at FF (286 endpoints) and
+  -3.6 ps at TT, 272 pins over the slew limit at SS. Flat timing across both levels gives the same
+  figures. The ECO stage (`flow/scripts/eco_top.tcl`, target `top-eco`) repairs all of them in the
+  resizer's view, but its detailed routing of run 013 started from 2.7 million violations, broke
+  460 nets' connections and crashed. The GDS is made without it until its reroute works.
+- Clocks: 123 port registers more than 55.5 ps from the mean clock arrival at SS. The clock
+  balance moves the leaves of registers that sample input ports 30 ps ahead, and at sign-off they
+  came 56 to 67 ps ahead. A chain end on a gated rANS branch is 90 ps early. Clock slew at TT is
+  79.5 ps against 60 on 14 flops far from their leaf buffer. The ECO's clock steps did not reach
+  the GDS, and a buffer in front of each early leaf left incremental global routing unfinished.
+- IR drop of the top: 3.85% on VSS and 3.74% on VDD against 2.5%, the first figure with the
+  workload's activity. Not yet traced against the grid and its source points. The IR split fails
+  with it.
+- Scan shift of the top: the restitch took the new second stage of each reset synchronizer
+  (named `reset_next_n`) for a first stage and cut both first stages off their chains. Fixed at
+  a416abe, which changes the clock-tree stage's inputs, and not yet rebuilt.
+- The bus plan fails 7 of 44 rules, because the router has no layer plan: the pass-through has
+  19.6% of its wire on M7 against 90% planned, and some slice, write and output registers stand
   outside their planned areas.
-- The IR split has not run, since the top's IR check has not.
-- The clock nets are routed at the default rule. The router's loop of dropping one clock net's
-  double-spacing rule at a time and starting again took over 20 minutes in run 008.
-- `make signoff` has not been run from a clean checkout. The stages were built by the same make
-  targets in a kept build folder; where only later stages' inputs had changed, the earlier stages
-  were kept and their input hashes renewed by hand.
+- `make signoff` as one command has not been run. Run 013 rebuilt every stage from an empty build
+  folder through the same make targets (`lane-views`, `top-route`, `top-final`), and sign-off and
+  the own checks ran by hand on the result.
 - The cell count is about 60% over the plan. Six and seven lanes miss the throughput or the loop.
 - Mutants: 28 of 30 and 19 of 20 caught, in top run 001 and again in the draw on the RTL of
   85c05f1. The three survivors of that draw stay survivors in `signoff`, whose own proof of each
-  runs out of time. We found no input under
-  which any of them reaches a port, and `scripts/prove_mutants.py` checks them as far as follows:
+  runs out of time. We found no input under which any of them reaches a port, and `scripts/prove_mutants.py` checks them as far as follows:
   - 17 (bit 4 of the third shift distance in the second scale unit) is proved equivalent: the
     unit's result equals the design's for any inputs from the third cycle on.
   - 6 (inverted clock at one header-state capture gate) is proved, with `scan_en` low and the ICG
@@ -117,8 +109,7 @@ Open (each a row in `signoff/pending`):
     every cycle in which row 3 holds a valid cluster. That the values of an empty slot never reach a
     port is our reading of the schedule (products stay in their slot's chains, every write field is
     reloaded each grid period, and the write needs the valid bit), not a proof.
-- The hold repair after the tree still adds about 7,700 buffers, 1,051 of them at the first
-  pass-through station, whose clock comes near the mean at the fast corner.
+- The hold repair after the tree adds about 7,900 buffers, and global routing another 2,200.
 
 ## Building and testing
 
@@ -139,6 +130,7 @@ coverage adds about 2.6 minutes.
 | `make lane-views` | the lane from RTL to GDS, its LEF and a Liberty view for each corner, in `build/lane/` |
 | `make top-place` | the top through synthesis, the generated floorplan and placement repair, in `build/top/` |
 | `make top-final` | the top through clock tree, routing and GDS |
+| `make top-eco` | the ECO on the routed top, into `5_4_eco.odb`; not yet part of the GDS |
 | `make -k signoff` | every level to GDS, `signoff` on each, and the project's own checks |
 
 Stages are kept while the content of their inputs is unchanged. The top's placement stages hang on
