@@ -198,6 +198,11 @@ proc place_of {iterm} {
 # corner. Hold is checked at the fast corner, where these wire-heavy branches were 73 ps behind the
 # mean against 33 at the slow one.
 set port_lead 30.0
+
+# A leaf takes no net more than 15 ps before the one wanted. Without that floor, run 013's sign-off
+# found such leaves up to 67 ps ahead of the mean at SS, beyond the 55.5 ps that port registers may
+# stand from it.
+set ::port_floor 15.0
 proc samples_port {inst} {
   foreach name {D} {
     set iterm [$inst findITerm $name]
@@ -252,7 +257,7 @@ proc earlier_net {candidates input wanted} {
   set best_cost inf
   foreach candidate $candidates {
     lassign $candidate net arrival points
-    if {$net eq [$input getNet] || $arrival > $wanted} continue
+    if {$net eq [$input getNet] || $arrival > $wanted || $arrival < $wanted - $::port_floor} continue
     set distance inf
     foreach {px py} $points {
       set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
