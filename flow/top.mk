@@ -28,8 +28,7 @@ TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_c
 	flow/scripts/scan_restitch_top.tcl
 TOP_GRT_INPUTS = flow/scripts/pre_grt_top.tcl
 TOP_FINISH_INPUTS = flow/top/finish.mk $(LANE_VIEWS)/trc_mac_lane.gds
-TOP_ECO_INPUTS = flow/scripts/eco_names_top.tcl flow/scripts/eco_extract_top.tcl flow/scripts/eco_top.tcl \
-	flow/scripts/eco_route_top.tcl
+TOP_ECO_INPUTS = flow/scripts/eco_names_top.tcl flow/scripts/eco_extract_top.tcl flow/scripts/eco_vt_top.tcl
 
 top-inputs: lane-views
 	mkdir -p $(TOP_WORK)
@@ -88,15 +87,13 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_MAKE) route
 
-# The ECO extracts the routed database in a session of its own, repairs it with those parasitics,
-# routes the nets that it changed globally into 5_4_eco_grt.odb, and routes them in detail into
-# 5_4_eco.odb.
+# The ECO extracts the routed database in a session of its own, and with those parasitics swaps cells
+# between threshold flavours, which changes no metal, into 5_4_eco.odb. Nets that the router's last
+# report names are routed again there.
 top-eco: top-route
 	test -f $(TOP_RESULTS)/5_4_eco_before.spef || $(TOP_MAKE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract_top.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	test -f $(TOP_RESULTS)/5_4_eco_grt.odb || $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_grt
-	test -f $(TOP_RESULTS)/5_4_eco.odb || $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_top.tcl \
+	test -f $(TOP_RESULTS)/5_4_eco.odb || $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_top.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
 

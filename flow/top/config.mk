@@ -29,8 +29,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/trc_mac_lane_slow.lib $(MEMORY_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/trc_mac_lane_fast.lib $(MEMORY_LIBS)
 
-# The clock gate wrapper names the RVT ICG, so RVT is read, and make's DONT_USE_CELLS keeps the rest of it out.
-export ASAP7_USE_VT = LVT RVT
+# The clock gate wrapper names the RVT ICG, so RVT is read. SLVT is read for the metal-free ECO after
+# routing (eco_vt_top.tcl), which swaps cells between the flavours. make's DONT_USE_CELLS keeps both out of
+# synthesis, placement, the tree and every repair before it.
+export ASAP7_USE_VT = LVT RVT SLVT
 
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1

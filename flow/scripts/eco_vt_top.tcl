@@ -1,0 +1,222 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+source $::env(TOP_SCRIPTS_DIR)/eco_names_top.tcl
+
+# METAL-FREE ECO
+# The cells of the kit's three threshold flavours have the same outline, pins and metal, and differ
+# only in their threshold layers, so swapping a cell's flavour needs no new placement or routing.
+# Setup and slew misses take the faster flavour (SLVT), hold misses the slower one (RVT), each only
+# where the other check keeps its guard. The flow itself uses neither for logic (DONT_USE_CELLS).
+# Clock-tree cells, macros and the lanes are left alone.
+#
+# The parasitics are those that the session before extracted with the final report's rules.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
+set setup_margin 5.0
+set hold_margin 5.0
+set setup_guard 30.0
+set hold_guard 15.0
+set slew_limit 320.0
+set max_rounds 6
+
+proc report_state {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 980 [format "eco_vt: %s: worst setup %.2f ps, worst hold %.2f ps" $label \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+}
+
+proc flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name match base vt]} {
+    return [list $base $vt]
+  }
+  return {}
+}
+
+# Cells that may be swapped: standard cells with a flavour that drive no clock net, and no clock gate.
+proc swappable {inst} {
+  if {[llength [flavour $inst]] == 0 || [regexp {^ICG} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc inst_slack {inst min_max} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL}} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  # in picoseconds, the kit's time unit; an unconstrained cell reads 1e6
+  return $worst
+}
+
+set swapped {}
+proc swap {inst vt} {
+  lassign [flavour $inst] base old
+  set master [$::db findMaster "${base}_ASAP7_75t_$vt"]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  if {![$inst swapMaster $master]} {
+    return 0
+  }
+  dict set ::swapped [$inst getName] $vt
+  return 1
+}
+
+# The cells of a path; with -launch_only, without the capturing register, since RVT would raise
+# its hold requirement.
+proc path_insts {path {launch_only 0}} {
+  set insts {}
+  set points [get_property $path points]
+  if {$launch_only} {
+    set points [lrange $points 0 end-1]
+  }
+  foreach point $points {
+    set pin [get_property $point pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    dict set insts [$inst getName] $inst
+  }
+  return [dict values $insts]
+}
+
+report_state "before"
+set master_sl [$db findMaster BUFx2_ASAP7_75t_SL]
+set master_r [$db findMaster BUFx2_ASAP7_75t_R]
+if {$master_sl eq "NULL" || $master_r eq "NULL"} {
+  utl::error FLW 981 "eco_vt: the database has no SLVT or RVT cells (ASAP7_USE_VT)"
+}
+
+# SETUP: every cell on a path below the margin goes to SLVT, unless its hold slack is under the
+# guard.
+proc repair_setup {} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -slack_max $::setup_margin \
+                  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    foreach inst [path_insts $path] {
+      if {![swappable $inst]} continue
+      if {[lindex [flavour $inst] 1] eq "SL"} continue
+      if {[inst_slack $inst min] < $::hold_guard} continue
+      incr count [swap $inst SL]
+    }
+  }
+  return $count
+}
+
+# HOLD: cells on a path below the margin go to RVT, largest setup slack first, while the cell's setup
+# slack stays over the guard.
+proc repair_hold {} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin \
+                  -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    foreach inst [path_insts $path 1] {
+      if {![swappable $inst]} continue
+      if {[lindex [flavour $inst] 1] ne "L"} continue
+      if {[inst_slack $inst max] < $::setup_guard} continue
+      incr count [swap $inst R]
+    }
+  }
+  return $count
+}
+
+# SLEW: drivers of nets whose pins exceed the limit at the slow corner go to SLVT, unless hold is
+# under the guard.
+proc repair_slew {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![swappable $inst]} continue
+    if {[lindex [flavour $inst] 1] eq "SL"} continue
+    set over 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set pin [sta::db_to_sta_pin $load]
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $::slew_limit} {
+          set over 1
+          break
+        }
+      }
+    }
+    if {!$over} continue
+    if {[inst_slack $inst min] < $::hold_guard} continue
+    incr count [swap $inst SL]
+  }
+  return $count
+}
+
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set s [repair_setup]
+  set h [repair_hold]
+  set e [repair_slew]
+  utl::info FLW 982 "eco_vt: round $round: $s cells to SLVT for setup, $h to RVT for hold, $e to SLVT for slew"
+  report_state "round $round"
+  if {$s + $h + $e == 0} break
+}
+
+set counts {SL 0 L 0 R 0}
+dict for {name vt} $swapped {
+  dict incr counts $vt
+}
+utl::info FLW 983 "eco_vt: [dict size $swapped] cells swapped, [dict get $counts SL] now SLVT, \
+  [dict get $counts R] now RVT, [dict get $counts L] back to LVT"
+
+# DETAILED ROUTING MARKERS
+# A detailed route that ended at its iteration limit with markers left gets those nets routed again.
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set markers [read $report]
+close $report
+set nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set nets $name $net
+  }
+}
+if {[dict size $nets]} {
+  utl::info FLW 984 "eco_vt: [dict size $nets] nets named in the router's report routed again"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 985 "eco_vt: the design has unrouted nets after detailed routing"
+  }
+  global_connect
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb.tmp
+file rename -force $::env(RESULTS_DIR)/5_4_eco.odb.tmp $::env(RESULTS_DIR)/5_4_eco.odb
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
