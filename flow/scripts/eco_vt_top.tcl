@@ -20,16 +20,24 @@ foreach corner {slow fast} {
 
 set setup_margin 5.0
 set hold_margin 5.0
-set setup_guard 30.0
-set hold_guard 15.0
+set setup_guard 20.0
+set hold_guard 10.0
 set slew_limit 320.0
 set max_rounds 6
 
+# Worst slack from the worst path of each kind; sta::worst_slack_cmd read -4.6 ns here on run
+# top-013's database while every path group met.
+proc worst_path_slack {min_max} {
+  set paths [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    utl::error FLW 978 "eco_vt: no $min_max path found"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 proc report_state {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
   utl::info FLW 980 [format "eco_vt: %s: worst setup %.2f ps, worst hold %.2f ps" $label \
-    [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+    [worst_path_slack max] [worst_path_slack min]]
 }
 
 proc flavour {inst} {
@@ -56,16 +64,26 @@ proc swappable {inst} {
 
 proc inst_slack {inst min_max} {
   set worst 1e6
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL}} continue
-    set pin [sta::db_to_sta_pin $iterm]
-    if {$pin eq "NULL" || $pin eq ""} continue
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
     set slack [get_property $pin slack_$min_max]
     if {[string is double -strict $slack] && $slack < $worst} {
       set worst $slack
     }
   }
   # in picoseconds, the kit's time unit; an unconstrained cell reads 1e6
+  return $worst
+}
+
+# The slowest edge at a cell's outputs at the slow corner.
+proc output_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
   return $worst
 }
 
@@ -110,58 +128,88 @@ if {$master_sl eq "NULL" || $master_r eq "NULL"} {
 
 # SETUP: every cell on a path below the margin goes to SLVT, unless its hold slack is under the
 # guard.
+# The paths are read out in full before the first swap, which frees them.
 proc repair_setup {} {
-  set count 0
+  set insts {}
   foreach path [find_timing_paths -path_delay max -slack_max $::setup_margin \
                   -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
     foreach inst [path_insts $path] {
-      if {![swappable $inst]} continue
-      if {[lindex [flavour $inst] 1] eq "SL"} continue
-      if {[inst_slack $inst min] < $::hold_guard} continue
-      incr count [swap $inst SL]
+      dict set insts [$inst getName] $inst
     }
+  }
+  set count 0
+  foreach inst [dict values $insts] {
+    if {![swappable $inst]} continue
+    if {[lindex [flavour $inst] 1] eq "SL"} continue
+    if {[inst_slack $inst min] < $::hold_guard} continue
+    incr count [swap $inst SL]
   }
   return $count
 }
 
-# HOLD: cells on a path below the margin go to RVT, largest setup slack first, while the cell's setup
-# slack stays over the guard.
+# HOLD: the cells on a path below the margin, but its capturing register, go to RVT, each while its
+# setup slack stays over the guard and its output edge well inside the slew limit.
 proc repair_hold {} {
-  set count 0
+  set insts {}
   foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin \
                   -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     foreach inst [path_insts $path 1] {
-      if {![swappable $inst]} continue
-      if {[lindex [flavour $inst] 1] ne "L"} continue
-      if {[inst_slack $inst max] < $::setup_guard} continue
-      incr count [swap $inst R]
+      dict set insts [$inst getName] $inst
     }
+  }
+  set count 0
+  foreach inst [dict values $insts] {
+    if {![swappable $inst]} continue
+    if {[lindex [flavour $inst] 1] ne "L"} continue
+    if {[inst_slack $inst max] < $::setup_guard} continue
+    # On run top-013's database, RVT on cells with slow edges added slew misses and, through one
+    # cell whose edge ran off its tables, a setup miss of 4.6 ns.
+    if {[output_slew $inst] > 0.7 * $::slew_limit} continue
+    incr count [swap $inst R]
   }
   return $count
 }
 
-# SLEW: drivers of nets whose pins exceed the limit at the slow corner go to SLVT, unless hold is
-# under the guard.
+# SLEW: drivers of nets with a pin over the limit at the slow corner go to SLVT, unless hold is under
+# the guard. The pins are read from the violator report, and the count of its lines must match the
+# timer's count of violations.
 proc repair_slew {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line match pin]} {
+      lappend pins $pin
+    }
+  }
+  set expected [sta::max_slew_violation_count]
+  if {[llength $pins] != $expected} {
+    utl::error FLW 986 "eco_vt: [llength $pins] slew violators read from the report, the timer counts $expected"
+  }
   set count 0
-  foreach inst [$::block getInsts] {
+  foreach name $pins {
+    # The report prints names without the database's escapes before brackets.
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set term [$::block findBTerm $name]
+    } else {
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      set load [$::block findInst $inst_name]
+      if {$load eq "NULL"} {
+        set load [$::block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+      }
+      set term [expr {$load eq "NULL" ? "NULL" : [$load findITerm [string range $name [expr {$slash + 1}] end]]}]
+    }
+    if {$term eq "NULL"} {
+      utl::error FLW 979 "eco_vt: no pin for the slew violator $name"
+    }
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
     if {![swappable $inst]} continue
     if {[lindex [flavour $inst] 1] eq "SL"} continue
-    set over 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach load [$net getITerms] {
-        set pin [sta::db_to_sta_pin $load]
-        set slew [get_property $pin slew_max]
-        if {[string is double -strict $slew] && $slew > $::slew_limit} {
-          set over 1
-          break
-        }
-      }
-    }
-    if {!$over} continue
     if {[inst_slack $inst min] < $::hold_guard} continue
     incr count [swap $inst SL]
   }
@@ -177,12 +225,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$s + $h + $e == 0} break
 }
 
-set counts {SL 0 L 0 R 0}
+set counts {SL 0 R 0}
 dict for {name vt} $swapped {
   dict incr counts $vt
 }
-utl::info FLW 983 "eco_vt: [dict size $swapped] cells swapped, [dict get $counts SL] now SLVT, \
-  [dict get $counts R] now RVT, [dict get $counts L] back to LVT"
+utl::info FLW 983 "eco_vt: [dict size $swapped] cells swapped, [dict get $counts SL] now SLVT,\
+  [dict get $counts R] now RVT"
 
 # DETAILED ROUTING MARKERS
 # A detailed route that ended at its iteration limit with markers left gets those nets routed again.
