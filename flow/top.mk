@@ -88,8 +88,8 @@ top-route: top-grt
 	$(TOP_MAKE) route
 
 # The ECO extracts the routed database in a session of its own, and with those parasitics swaps cells
-# between threshold flavours, which changes no metal, into 5_4_eco.odb. Nets that the router's last
-# report names are routed again there.
+# between threshold flavours, which changes no metal, into 5_4_eco.odb. Markers that the detailed route
+# left at its iteration limit stay.
 top-eco: top-route
 	test -f $(TOP_RESULTS)/5_4_eco_before.spef || $(TOP_MAKE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract_top.tcl RUN_LOG_NAME_STEM=5_4_eco_extract

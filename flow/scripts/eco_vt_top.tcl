@@ -233,33 +233,13 @@ utl::info FLW 983 "eco_vt: [dict size $swapped] cells swapped, [dict get $counts
   [dict get $counts R] now RVT"
 
 # DETAILED ROUTING MARKERS
-# A detailed route that ended at its iteration limit with markers left gets those nets routed again.
+# Markers left by the router at its iteration limit stay as they are. In run top-016 the router left
+# four, all on M3 beside supply shapes; routing their nets again in this stage took 8 minutes an
+# iteration and still read 67 to 111 violations after two, so the stage no longer does it.
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set markers [read $report]
+set markers [regexp -all {violation type:} [read $report]]
 close $report
-set nets {}
-foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-    dict set nets $name $net
-  }
-}
-if {[dict size $nets]} {
-  utl::info FLW 984 "eco_vt: [dict size $nets] nets named in the router's report routed again"
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 985 "eco_vt: the design has unrouted nets after detailed routing"
-  }
-  global_connect
-}
+utl::info FLW 984 "eco_vt: $markers markers of the detailed route left as they are"
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb.tmp
 file rename -force $::env(RESULTS_DIR)/5_4_eco.odb.tmp $::env(RESULTS_DIR)/5_4_eco.odb
