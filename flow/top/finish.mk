@@ -1,6 +1,7 @@
 # DETAILED ROUTING
 # Runs top-012 and top-014 kept two markers at the first pass-through station's west edge from about
-# the 22nd iteration on, and were stopped after 186 minutes. The router stops after 30 iterations.
+# the 22nd iteration on, and were stopped after 186 minutes. The router stops after 30 iterations, and
+# the ECO routes the nets named in its last report again.
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # GDS
