@@ -207,3 +207,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - not final
      - not measured
+   * - top-016
+     - schorl_trc
+     - 9ab3663
+     - make signoff from an empty build folder to GDS and full sign-off (FAIL, 23 passed); metal-free Vt ECO; IR 1.51% VSS, 1.46% VDD
+     - +5.2 (sign-off)
+     - 0
+     - -0.5 (sign-off, 1 endpoint)
+     - 0
+     - 4 (stopped at 30 iterations)
+     - 9,963.6

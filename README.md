@@ -7,26 +7,25 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![routed top, run top-013: M2 blue, M3 green, M4 red, M5 yellow](runs/top-013.png)
+![routed top, run top-016: M2 blue, M3 green, M4 red, M5 yellow](runs/top-016.png)
 
 ## Targets and results
 
-Figures are from commit 85c05f1 and top run 013 (rebuilt from an empty build folder), unless a row
-names another; trial 015 ran the flow files of c219566 to global route. `runs/runs.rst` lists every
-run.
+Figures are from commit 9ab3663 and top run 016 (`make -k signoff` from an empty build folder),
+unless a row names another run. `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top -45.6 ps on 3 cluster-store endpoints at sign-off, routed, without an ECO | lane sign-off, top-013 |
-| hold at FF | met | lane +14.9 ps; top -18.6 ps on 286 endpoints at sign-off | lane sign-off, top-013 |
-| throughput | at least 112 M clusters/s | 112.4 (bench `workload`; the final netlist passes every bench run) | top-013 sign-off |
-| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-013 sign-off |
-| pass-through | exactly 2 cycles, bit-exact | 2, in RTL and in the final netlist | top-013 sign-off |
-| SLVT share | at most 32% of cells | 0.00% of 95,490 cells over both final netlists | `scripts/vt_share.py`, top-013 |
-| starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py` |
-| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top 3.85% (VSS) and 3.74% (VDD) signed off, a miss; with the present grid 1.48% (VSS) and 1.44% (VDD) in OpenROAD's analysis at global route, not signed off | lane sign-off, top-013; trial top-015 |
-| cell count | about 50,000 | 80,187 synthesized (top 55,547 and 8 lanes of 3,080), a listed miss | top-013 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL with 20 checks passed and ir, slack, clocks and electrical open (the other five failures were pending rows left with nothing to cover, since removed) | lane sign-off, top-013 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, routed and signed off; top +5.2 ps at sign-off, routed, after the metal-free ECO | lane sign-off, top-016 |
+| hold at FF | met | lane +14.9 ps; top -0.5 ps on 1 of 22,683 endpoints at sign-off | lane sign-off, top-016 |
+| throughput | at least 112 M clusters/s | 112.4 (bench `workload`; the final netlist passes every bench run) | top-016 sign-off |
+| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-016 sign-off |
+| pass-through | exactly 2 cycles, bit-exact | 2, in RTL and in the final netlist | top-016 sign-off |
+| SLVT share | at most 32% of cells | 0.42% of 100,366 cells over both final netlists (418 SLVT cells, all in the top) | `scripts/vt_share.py`, top-016 |
+| starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py`, top-016 |
+| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top 1.51% (VSS) and 1.46% (VDD), signed off | lane sign-off, top-016 |
+| cell count | about 50,000 | 80,187 synthesized (top 55,547 and 8 lanes of 3,080), a listed miss | top-016 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS; top SIGNOFF FAIL with 23 checks passed, slack, clocks and electrical open, routing and lvs failed on the router's four markers (rows added after the run), and ir failed only on its pending row, now removed | lane sign-off, top-016 |
 
 ## RTL freeze
 
@@ -55,57 +54,52 @@ needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-The design is **not signed off**. Closed:
+The design is **not signed off**. Figures in this section are from top run 016 (commit 9ab3663,
+`runs/top-016.rst`), unless a line names another run. Closed:
 
-- The lane `trc_mac_lane` gives SIGNOFF PASS on all 27 checks at the present RTL, rebuilt from an
-  empty build folder in this run's session, with its figures in `runs/signoff.csv`.
+- The lane `trc_mac_lane` gives SIGNOFF PASS on 26 checks, rebuilt from an empty build folder in
+  run 016, with its figures in `runs/signoff.csv`.
+- `make -k signoff` ran from an empty build folder to both GDS files, both sign-offs and the own
+  checks (run 016). It ran in three passes at a016f2d, cb6b2a9 and 9ab3663, because the ECO stage
+  was mended twice on the way. The content of every input up to detailed routing is the same at all
+  three, so kept stages are the ones that 9ab3663 builds.
 - The top's function checks pass: design, all bench runs against the reference model, coverage and
   mutants, all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
-- The reset synchronizers have a third stage (85c05f1), and crossings passes (top run 013).
-- The final netlist of top run 013 matches the synthesized netlist (equiv) and the RTL (rtl), and
-  passes every bench run (gatesim). The rtl check pairs the unpacked register arrays that Yosys
-  renames and the merged SRAM write-enable registers through `[[retimed]]` entries, each with its
-  reason; a sequential induction on the write-enable cone showed those enables equal.
-- Sign-off of the top passes 20 checks, among them drc, lvs, routing, structure, crossings, power,
-  gatesim, equiv, rtl and goals (top run 013).
-- Own checks: SLVT share 0.00%, the lane's scan shift, four-state reset (gate netlist and RTL, with
-  the synchronizer's depth as one parameter), starting utilization, and the floorplan and scan
-  rules pass. Each own check was seen to fail on a bad input (see below).
+- Sign-off of the top passes 23 checks, among them drc, structure, crossings, power, gatesim,
+  equiv, rtl, bench and goals.
+- Setup is met: +5.2 ps at SS in both modes at every corner. The metal-free ECO after routing
+  swapped 416 cells to SLVT and 2,069 to RVT. Setup before the ECO was -102.0 ps.
+- IR drop of the top: 1.51% on VSS and 1.46% on VDD against 2.5%. This is the grid with M7 pairs
+  every 25.2 um beside the corridor, 0.416 um M6 straps, and M8 every 25.2 um asked of the chip
+  (integration notes). The ir check fails only because its pending row had nothing left to cover;
+  the row is removed.
+- The final netlist matches the synthesized netlist (equiv) and the RTL (rtl), and passes every
+  bench run (gatesim). The rtl check pairs the unpacked register arrays that Yosys renames and the
+  merged SRAM write-enable registers through `[[retimed]]` entries, each with its reason.
+- Own checks on run 016: SLVT share 0.42%, scan shift through all 17 chains of the top (11,529
+  flops) and the lane's chain, four-state reset (gate netlist and RTL), starting utilization
+  51.99%, and the IR split (sum 1.82% on VSS and 1.65% on VDD against 3%). The floorplan and scan
+  rules pass in `make test`. Each own check was seen to fail on a bad input (see below).
 
 Open (each a row in `signoff/pending`):
 
-- Timing as routed: setup -45.6 ps at SS (3 endpoints), hold -18.6 ps at FF (286 endpoints) and
-  -3.6 ps at TT, 272 pins over the slew limit at SS (run 013). Flat timing across both levels gives
-  the same figures. The ECO is now three stages: extraction in a session of its own
-  (`eco_extract_top.tcl`), repair and global routing of the changed nets (`eco_top.tcl`), and
-  detailed routing that keeps every other wire (`eco_route_top.tcl`). On run 013's database its
-  resizer reads +6.6 ps setup and +8.0 ps hold. Its detailed routing no longer reads broken
-  wires, but twice stopped on an untouched pin that had lost its access point (DRT-1231); the
-  stage then routes that pin's net again and restarts. That run had not ended when these figures
-  were written, so no ECO has reached a GDS yet. `make top-final` now streams the GDS from the
-  ECO's database, so `make signoff` at this commit depends on the ECO completing.
-- Detailed routing of the top: run 014 kept two markers at the first pass-through station's west
-  edge for 28 iterations and was stopped after 186 minutes (`runs/top-014.rst`); run 012 ended the
-  same way. The ECO routes the nets named in the router's last report again.
-- Clocks: 123 port registers more than 55.5 ps from the mean clock arrival at SS (run 013), nearly
-  all early. The ECO moves each early port register onto a later leaf of its own clock gate within
-  40 um, or puts delay buffers in front of it (66 and 191 on run 013's database), but that has not
-  reached a GDS. After the tree of trial 015 the clock balance left port-register leaves up to
-  72.4 ps after the mean. Clock slew at TT is 79.5 ps against 60 on 14 flops far from their leaf
-  buffer (run 013).
-- IR drop of the top: 3.85% on VSS and 3.74% on VDD against 2.5% (run 013). The grid now has M7
-  pairs every 25.2 um beside the corridor, 0.416 um M6 straps and macro grids one row inside the
-  row halo, and asks the chip for M8 straps every 25.2 um (integration notes). On trial 015 at
-  global route, OpenROAD's analysis at run 013's instance powers gives 1.48% on VSS and 1.44% on
-  VDD. Not yet routed or signed off, so the IR split still fails.
-- Scan shift of the top: the restitch of run 013 cut both reset synchronizers' first stages off
-  their chains. Fixed at a416abe, which run 014 carried but did not route to a netlist.
-- The bus plan fails 7 of 44 rules, because the router has no layer plan: the pass-through has
-  19.6% of its wire on M7 against 90% planned, and some slice, write and output registers stand
-  outside their planned areas.
-- `make signoff` as one command has not been run. Run 013 rebuilt every stage from an empty build
-  folder through the same make targets (`lane-views`, `top-route`, `top-final`), and sign-off and
-  the own checks ran by hand on the result.
+- Hold: -0.5 ps at FF on 1 of 22,683 endpoints, in both modes. The ECO found no other cell on that
+  path that it could swap within its guards.
+- Electrical: 96 pins over the 320 ps slew limit at SS (worst 425 ps), 19 at TT and 16 at FF. One
+  pin is over its capacitance limit (24.3 fF against 23.04). The metal-free ECO can only speed up
+  drivers, and larger cells or buffers need placement and routing changes.
+- Clocks: port skew, where 76 of 956 port registers are more than 55.5 ps from the mean (worst
+  111.5 ps late, at the first pass-through station). Clock slew at TT is 131.5 ps against 60, on
+  44 pins. The clock balance still leaves some port-register leaves late.
+- Routing and LVS: detailed routing now stops at 30 iterations. In run 016 it stopped there with
+  four markers on M3 against supply shapes, three of them beside the via stack of the last M7 pair
+  west of the corridor (x 108.1 to 110.2 um). One of the four is a short of VDD to a signal, which
+  lvs reports. Runs 012 and 014 stalled beside the same pair.
+- Flat timing across both levels: hold -0.51 ps at FF on the same endpoint in func and shift, and
+  setup +3.87 ps at SS.
+- The bus plan fails 7 of 44 rules, because the router has no layer plan. The pass-through has
+  23.3% of its wire on M7 against 90% planned, the state buses run partly on M7, and some slice,
+  write and output registers stand outside their planned areas (`doc/bus_plan.rst`, from run 016).
 - The cell count is about 60% over the plan. Six and seven lanes miss the throughput or the loop.
 - Mutants: 28 of 30 and 19 of 20 caught, in top run 001 and again in the draw on the RTL of
   85c05f1. The three survivors of that draw stay survivors in `signoff`, whose own proof of each
@@ -120,7 +114,7 @@ Open (each a row in `signoff/pending`):
     every cycle in which row 3 holds a valid cluster. That the values of an empty slot never reach a
     port is our reading of the schedule (products stay in their slot's chains, every write field is
     reloaded each grid period, and the write needs the valid bit), not a proof.
-- The hold repair after the tree adds about 7,900 buffers, and global routing another 2,200.
+- The hold repair after the tree adds 8,844 buffers, and global routing another 91 (run 016).
 
 ## Building and testing
 
@@ -140,14 +134,14 @@ coverage adds about 2.6 minutes.
 |---|---|
 | `make lane-views` | the lane from RTL to GDS, its LEF and a Liberty view for each corner, in `build/lane/` |
 | `make top-place` | the top through synthesis, the generated floorplan and placement repair, in `build/top/` |
-| `make top-eco` | the ECO on the routed top, into `5_4_eco.odb` |
+| `make top-eco` | the metal-free ECO on the routed top (extraction, then threshold-flavour swaps), into `5_4_eco.odb` |
 | `make top-final` | the top through clock tree, routing, the ECO and GDS |
 | `make -k signoff` | every level to GDS, `signoff` on each, and the project's own checks |
 
 Stages are kept while the content of their inputs is unchanged. The top's placement stages hang on
 the RTL, constraints, floorplan and placement scripts and the lane's views; the clock tree on
 `flow/top/backend.mk` and its hooks as well; global routing on its own hook as well; and detailed
-routing and the GDS on `flow/top/finish.mk` and the lane's GDS as well, and the ECO on its four
+routing and the GDS on `flow/top/finish.mk` and the lane's GDS as well, and the ECO on its three
 scripts as well. The flow merges a GDS again
 on every call, with a new timestamp in its header, so a kept final stage is not called again.
 
