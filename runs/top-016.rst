@@ -91,6 +91,11 @@ crossings, structure,   pass
 mutants, macros
 ======================  =========================================================================
 
+With the pending rows of 93c3bf3 (ir, ir_split and scan_shift removed, routing and lvs added),
+``signoff run signoff/schorl_trc.toml -j 6 --only ir,lvs,routing,slack,electrical,clocks --out
+...`` on the same build gave ir PASS and the other five OPEN, so every failure of this run now
+stands in a pending row.
+
 The lane's sign-off in the same run gave SIGNOFF PASS on 26 checks. The record check did not
 apply there, since ``--record`` writes the figures.
 
@@ -124,7 +129,8 @@ over, against 123).
 Not checked
 -----------
 
-The via stacks at the markers were not drawn or measured. The slew misses were not traced to
+The via stacks at the markers were not drawn or measured. The ECO loads the slow and fast corners
+only; the typical corner was read at sign-off, where it met. The slew misses were not traced to
 their nets' lengths. Leakage after the swaps was not compared with run 013's, beyond the power
 check's total.
 

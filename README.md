@@ -66,7 +66,9 @@ The design is **not signed off**. Figures in this section are from top run 016 (
 - The top's function checks pass: design, all bench runs against the reference model, coverage and
   mutants, all in CI (`signoff run --only lock,design,bench,mutants,coverage`).
 - Sign-off of the top passes 23 checks, among them drc, structure, crossings, power, gatesim,
-  equiv, rtl, bench and goals.
+  equiv, rtl, bench and goals. Every check that fails there now has its pending row. A rerun of
+  ir, lvs, routing, slack, electrical and clocks with the present rows gave ir PASS and the other
+  five OPEN.
 - Setup is met: +5.2 ps at SS in both modes at every corner. The metal-free ECO after routing
   swapped 416 cells to SLVT and 2,069 to RVT. Setup before the ECO was -102.0 ps.
 - IR drop of the top: 1.51% on VSS and 1.46% on VDD against 2.5%. This is the grid with M7 pairs
@@ -129,6 +131,10 @@ databases, holds the placed top to the floorplan and scan rules (`scripts/check_
 compares the generated IR sources with `signoff/schorl_trc.power.toml`. From an empty build folder
 it took 22.5 minutes on this machine (15 cores) at commit 709ee9d, before coverage was added;
 coverage adds about 2.6 minutes.
+
+`make -k signoff` from an empty build folder (run 016, 8 threads a stage) took about 67 minutes to
+global routing, 134 minutes of detailed routing, 8 minutes of ECO, 6 minutes to the GDS, 21 minutes
+of sign-off for both levels and 11 minutes of own checks: about 4 hours in all.
 
 | target | what it builds or runs |
 |---|---|
