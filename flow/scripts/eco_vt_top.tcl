@@ -25,8 +25,8 @@ set hold_guard 10.0
 set slew_limit 320.0
 set max_rounds 6
 
-# Worst slack from the worst path of each kind; sta::worst_slack_cmd read -4.6 ns here on run
-# top-013's database while every path group met.
+# Worst slack from the worst path of each kind. The timer's own worst slack goes stale through the
+# swaps and is read only after the full search before the closing report.
 proc worst_path_slack {min_max} {
   set paths [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
@@ -241,10 +241,27 @@ set markers [regexp -all {violation type:} [read $report]]
 close $report
 utl::info FLW 984 "eco_vt: $markers markers of the detailed route left as they are"
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb.tmp
-file rename -force $::env(RESULTS_DIR)/5_4_eco.odb.tmp $::env(RESULTS_DIR)/5_4_eco.odb
+# CLOSING REPORT
+# Search again from scratch before the timer's own figures are read. Through the swaps its running
+# worst slack and TNS read scan-enable endpoints whose required times were left at zero. The worst
+# then equals minus the arrival of the false path from pclk through scan_en, which was -4,618 ps after
+# the first round on run top-013's database while those pins had 8.9 ns of slack.
+sta::arrivals_invalid
+
+# timer against the worst path
+foreach min_max {max min} {
+  set timer_slack [expr {[sta::worst_slack_cmd $min_max] * 1e12}]
+  set path_slack [worst_path_slack $min_max]
+  if {abs($timer_slack - $path_slack) > 0.01} {
+    utl::error FLW 977 [format "eco_vt: worst %s slack %.2f ps from the timer, %.2f ps from the worst path" \
+      $min_max $timer_slack $path_slack]
+  }
+}
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb.tmp
+file rename -force $::env(RESULTS_DIR)/5_4_eco.odb.tmp $::env(RESULTS_DIR)/5_4_eco.odb
