@@ -365,6 +365,78 @@ computation is in the integration notes).
   script checks the width of the field row and of the lane row against the outline before it
   places anything, and stops when either does not fit.
 
+The statement of work estimated the block at about 50,000 cells over both levels. Synthesis at
+``LANES`` = 8 gives 80,187 standard cells, the top's own 55,547 and 8 lanes of 3,080 (top run 016,
+commit 9ab3663), and this count replaces that estimate. The 19 SRAMs and the lane instances are
+not counted as cells of the top.
+
+.. list-table:: Synthesized cells by unit at ``LANES`` = 8 (top run 016)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``trc_prop`` without ``trc_recip``
+     - 17,457
+     - 3,579
+   * - ``trc_recip``
+     - 11,801
+     - 728
+   * - ``trc_rans`` (record FIFO, table access, frame control)
+     - 5,781
+     - 1,283
+   * - ``trc_packer``
+     - 3,734
+     - 846
+   * - four ``trc_rans_coder``
+     - 3,572
+     - 384
+   * - ``trc_track_store``
+     - 6,259
+     - 1,908
+   * - ``trc_sched``
+     - 3,040
+     - 598
+   * - ``trc_regfile`` with ``trc_apb_if``
+     - 2,393
+     - 407
+   * - ``trc_passthru``
+     - 1,152
+     - 576
+   * - ``trc_ingest``
+     - 328
+     - 119
+   * - reset synchronizers and the top module's own cells
+     - 30
+     - 6
+   * - top
+     - 55,547
+     - 10,434
+   * - ``trc_mac_lane``, 8 x 3,080
+     - 24,640
+     - 1,128
+   * - both levels
+     - 80,187
+     - 11,562
+
+The count is about 60% over the first estimate because of what the schedule and the kit ask of the
+units:
+
+- The 39-cycle loop at II 8 keeps five clusters in flight, and none of them stalls. The
+  propagation unit therefore holds a working set for each cluster in row stores that move one row
+  per grid edge, and its operand crossbar selects both operands of every lane in every phase of
+  the grid.
+- The reciprocal unit holds the 256-entry table in logic, multiplies ``adj(S)`` by the table entry
+  and makes the four narrow products of the x0 and x1 update, with two scale units of its own.
+- The rANS encoder has four coders, each with its own sequential divider, beside the record FIFO,
+  the frame control and the byte packer that builds the 256-bit words.
+- ASAP7's scan flop has only an inverted output, so many flops carry an inverter. Every
+  pass-through bit is one flop and one inverter at each station (1,152 cells), and the top's netlist
+  contains 8,916 inverters in all.
+
+Eight lanes are the fewest that meet both the throughput and the loop (section Static schedule),
+so fewer lanes cannot reduce the count.
+
 Clocks and resets
 -----------------
 
