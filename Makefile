@@ -7,9 +7,10 @@ LANES ?= 8
 
 include flow/lane.mk
 include flow/top.mk
+include flow/views.mk
 
 .PHONY: test ci generated schedule cases function early check-floorplan signoff signoff-lane signoff-top checks \
-	scan-shift reset-x flat-timing vt-share start-utilization ir-split bus-plan clean
+	scan-shift reset-x flat-timing vt-share start-utilization ir-split bus-plan views clean
 
 # CI
 test: generated function early check-floorplan
@@ -85,6 +86,9 @@ TOP_RUN ?= unrecorded
 bus-plan: top-final
 	$(PYTHON) scripts/bus_plan.py --run $(TOP_RUN)
 
+# HAND-OFF VIEWS
+views: top-final top-views
+
 clean:
 	rm -rf build/lane build/top build/signoff build/generated build/check-floorplan build/scan-shift build/reset-x \
-		build/flat-timing build/vt-share build/start-utilization build/ir-split build/bus-plan
+		build/flat-timing build/vt-share build/start-utilization build/ir-split build/bus-plan build/views
