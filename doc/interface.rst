@@ -325,26 +325,70 @@ ID is answered in the ``pclk`` domain and reads normally during a core reset.
 Where requests meet
 -------------------
 
+The table gives every place where two requests can meet on one register, memory or port, with
+its outcome and the bench run that shows it (by its ``+test`` setting). Where the order is free,
+the bench checks only what holds either way.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
-   * - APB track-store access and a filter read or write of the same SRAM
-     - cannot meet: TS_CMD is refused unless hold keeps ``cl_ready`` low and the filter is drained
+     - Bench run
    * - a cluster of a track and the write-back of the previous cluster of that track
      - the later cluster is not accepted until the write-back has been done
-   * - a table write and a pending swap
-     - the write is refused with ``pslverr`` until the swap has taken effect
-   * - a swap request and an open frame
-     - the swap waits until the frame closes, then takes effect
-   * - a swap request while held and drained with no open frame
-     - takes effect within a few cycles
-   * - a flush request and an empty frame
-     - nothing is sent
+     - ``test=grid``, and the spacing is checked at the port in every run
    * - a cluster with the first flag on a track in flight
      - the same-track rule applies first, then the cluster re-initializes the track
+     - ``test=apb_store``
    * - hold set while a cluster is being granted
      - a cluster whose ``cl_ready`` is already high is accepted and completes
+     - ``test=grid``
+   * - APB track-store access and a filter read or write of the same SRAM
+     - cannot meet: TS_CMD is refused unless hold keeps ``cl_ready`` low and the filter is drained
+     - ``test=apb_store``
+   * - an APB read of CLUSTERS or FRAMES while the core counts
+     - the read returns the count at one ``clk`` edge within the access
+     - ``test=roundtrip``
+   * - FILTER or an INIT register written while clusters are in the loop
+     - the order is free, so a cluster in flight may use the old or the new value. No cluster is
+       lost or reordered. A stream that a decoder can replay needs these written while held and
+       drained.
+     - ``test=idle``
+   * - FRAME written while a frame is open
+     - the order is free for the open frame, and the frames after it follow the new setting. No
+       record is lost.
+     - ``test=idle``
+   * - a flush request while records arrive
+     - the open frame closes after a whole record, and no record is lost
+     - ``test=idle``
+   * - a flush request and an empty frame
+     - nothing is sent
+     - ``test=idle``
+   * - a table write and a pending swap
+     - the write is refused with ``pslverr`` until the swap has taken effect
+     - ``test=tables``
+   * - a swap request and an open frame
+     - the swap waits until the frame closes, then takes effect
+     - ``test=tables``
+   * - a second swap request while one is pending
+     - it joins the pending request, and the table set changes once
+     - ``test=tables``
+   * - a swap request while held and drained with no open frame
+     - the swap has taken effect when the next access reads STATUS
+     - ``test=tables``, and the configuration step of every run
    * - an APB access and a core reset
      - the access ends with ``pslverr``, and an aborted write has no effect after the reset
+     - ``test=reset_core``, ``test=reset_both``
+   * - an APB access that starts in the first ``pclk`` cycle after a core reset ends
+     - it ends with ``pslverr`` while the APB side still sees the reset, and is otherwise served
+       normally (CTRL reads hold set)
+     - ``test=reset_core``, ``test=reset_both``
+   * - an APB access and an APB reset
+     - the access is abandoned and may or may not take effect in the core. The next access is
+       served normally, also when it starts in the first ``pclk`` cycle after the reset.
+     - ``test=reset_apb``, ``test=reset_both``
+   * - a cluster or an output word and a core reset
+     - no transfer completes while the logic behind the port is in reset, and the words sent
+       before the reset are a prefix of the stream
+     - ``test=reset_core``, ``test=reset_both``

@@ -8,6 +8,8 @@ module schorl_trc_tb;
   localparam int MEMORY_ACCESS_CYCLES = 6; // TS_CMD write
   localparam int LOCAL_ACCESS_CYCLES = 2; // ID, and errors found in pclk
   localparam real RESET_NS = 40.0;        // shortest reset of either domain
+  localparam real CORE_RESET_MIN_NS = 60.0; // the specification's minimum low time of rst_n
+  localparam real APB_RESET_MIN_NS = 70.0;  // and of presetn
   localparam int RESET_STAGES = 3;        // flops in each reset synchronizer
   localparam real PCLK_NS = 10.0;
   localparam int APB_TIMEOUT = 64;        // pclk cycles
@@ -415,6 +417,7 @@ module schorl_trc_tb;
   logic   core_seen_1 = 1'b0;
   logic   core_seen_2 = 1'b0;
   longint core_seen_low_edge = -100;
+  longint core_seen_active_edge = -100;  // last edge at which the active APB logic saw the core reset
   longint apb_setup_edge = 0;
   bit     apb_in_transfer = 1'b0;
   int     apb_cycles = 0;
@@ -433,6 +436,8 @@ module schorl_trc_tb;
     // the core reset as the APB side sees it, through two pclk flops
     if (!core_seen_2)
       core_seen_low_edge = pcycle;
+    if (!core_seen_2 && !apb_in_reset && pcycle > apb_rise_edge + RESET_STAGES - 1)
+      core_seen_active_edge = pcycle;
     core_seen_2 = core_seen_1;
     core_seen_1 = rst_n;
 
@@ -446,8 +451,10 @@ module schorl_trc_tb;
         fail("APB transfer completed while the APB logic is in reset");
       if (pslverr && !pwrite && prdata != '0)
         fail($sformatf("prdata 0x%08x with pslverr", prdata));
-      // a core reset met during the access must end it with an error
-      if (core_seen_low_edge >= apb_setup_edge && core_seen_low_edge <= pcycle - 3 && !pslverr && paddr[11:2] != 0)
+      // A core reset met during the access must end it with an error.  A core reset that ends
+      // while the APB logic is itself in reset is not seen by that logic, so an access that
+      // starts then is the first access after the APB reset and is served normally.
+      if (core_seen_active_edge >= apb_setup_edge && core_seen_active_edge <= pcycle - 3 && !pslverr && paddr[11:2] != 0)
         fail($sformatf("APB access to 0x%03x met a core reset but ended without pslverr", paddr));
       apb_rdata = prdata;
       apb_err = pslverr;
@@ -471,6 +478,7 @@ module schorl_trc_tb;
   logic [31:0] answer_rdata = '0;
   bit          answer_err = 1'b0;
   bit          answer_aborted = 1'b0;
+  bit          apb_at_once = 1'b0;
 
   initial begin
     longint done_before;
@@ -479,7 +487,11 @@ module schorl_trc_tb;
     forever begin
       wait (apb_posted != apb_served);
       answer_aborted = 1'b0;
-      @(negedge pclk);
+      // A request marked at once that is posted while pclk is low takes the next rising edge as
+      // its setup edge, so an access can start in the first pclk cycle after a reset.
+      if (!(apb_at_once && !pclk))
+        @(negedge pclk);
+      apb_at_once = 1'b0;
       done_before = apb_done_count;
       psel = 1'b1;
       setup_time = $realtime;
@@ -718,6 +730,55 @@ module schorl_trc_tb;
     end
   endtask
 
+  function automatic bit clear_of_edges(longint at_ps);
+    longint clk_period;
+    longint clk_phase;
+    longint pclk_phase;
+    clk_period = clk_slow ? 10000 : period_ps;
+    clk_phase = ((at_ps - clk_next_rise_ps) % clk_period + clk_period) % clk_period;
+    pclk_phase = (at_ps - PCLK_OFFSET_PS) % 10000;
+    return clk_phase >= 30 && clk_phase <= clk_period - 30 && pclk_phase >= 30 && pclk_phase <= 9970;
+  endfunction
+
+  // Resets at exactly the specification's minimum low times.  The start is moved until both of
+  // its edges are clear of the clock edges, so the width needs no correction at the release.
+  // Returns at the last release, so that the caller can start an access in the next cycle.
+  task automatic pulse_minimum(input bit core, input bit apb, input bit abandon = 1'b1);
+    longint now_ps;
+    now_ps = longint'($realtime * 1000.0 + 0.5);
+    while (!clear_of_edges(now_ps) ||
+           (core && !clear_of_edges(now_ps + longint'(CORE_RESET_MIN_NS * 1000.0))) ||
+           (apb && !clear_of_edges(now_ps + longint'(APB_RESET_MIN_NS * 1000.0)))) begin
+      #0.037;
+      now_ps = longint'($realtime * 1000.0 + 0.5);
+    end
+    if (core)
+      rst_n = 1'b0;
+    if (apb) begin
+      presetn = 1'b0;
+      if (abandon)
+        apb_abort = 1'b1;
+    end
+    if (core) begin
+      #(CORE_RESET_MIN_NS);
+      rst_n = 1'b1;
+    end
+    if (apb) begin
+      #(core ? APB_RESET_MIN_NS - CORE_RESET_MIN_NS : APB_RESET_MIN_NS);
+      presetn = 1'b1;
+      presetn_rise_time = $realtime;
+      fork
+        begin
+          @(negedge pclk);
+          apb_abort = 1'b1;
+          @(negedge pclk);
+          @(negedge pclk);
+          apb_abort = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
   task automatic power_up();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -852,6 +913,8 @@ module schorl_trc_tb;
       apb_read(CTRL, status);
       if (status[1:0] !== 2'b11)
         fail("CTRL does not read the pending swap");
+      // a second request while one is pending makes no second swap
+      apb_write(CTRL, 32'h3);
       // writes during a pending swap must be refused and leave the shadow table as it is
       apb_write(TABLE_Y + 12'(4 * 128), 32'h0FFF_0FFF, 1'b1);
       apb_write(TABLE_Z + 12'(4 * 127), 32'h0000_0001, 1'b1);
@@ -927,6 +990,7 @@ module schorl_trc_tb;
   // records in stream order in the bench's record format.
   logic [63:0] decoded [$];
   int          decoded_frames = 0;
+  int          frame_base = 0;            // frames sent since the core reset before got_words starts
   logic [7:0]  frame_bytes [0:1055];
 
   task automatic decode_words(input int first_word, input int last_word, input int frame_limit, input bit strict);
@@ -950,9 +1014,9 @@ module schorl_trc_tb;
       header = got_words[index];
       if (header[15:0] != 16'h5A7C)
         fail($sformatf("word %0d is no frame header: %064x", index, header));
-      if (header[16] != (decoded_frames == 0))
+      if (header[16] != (frame_base + decoded_frames == 0))
         fail($sformatf("frame %0d has restart bit %0d", decoded_frames, header[16]));
-      if (header[79:64] != 16'(decoded_frames))
+      if (header[79:64] != 16'(frame_base + decoded_frames))
         fail($sformatf("frame %0d carries sequence number %0d", decoded_frames, header[79:64]));
       set = int'(header[17]);
       if (!tab_valid[set])
@@ -1119,16 +1183,68 @@ module schorl_trc_tb;
   endfunction
 
   // Start of a case: the first cluster is offered at once and must wait for the hold release.
-  task automatic start_case(input bit tables);
+  task automatic start_case(input bit tables, input bit after_core_reset = 1'b0);
     bit stopped;
     got_words.delete();
+    frame_base = 0;
     fork
       run_source(1'b0, 0, 1, 0, stopped);
       begin
+        if (after_core_reset)
+          first_core_access();
         call(tables ? P_CONFIGURE_TABLES : P_CONFIGURE);
         release_hold();
       end
     join
+  endtask
+
+  // FIRST ACCESS AFTER A RESET
+  // Right after the core reset ends the APB side may still see it, and then ends a core access
+  // with pslverr.  The access is repeated until it is served, which must come within a few tries.
+  int first_refused = 0;
+
+  task automatic read_after_core_reset(input logic [11:0] addr, output logic [31:0] value);
+    bit err;
+    bit aborted;
+    int refused;
+    refused = 0;
+    apb_at_once = 1'b1;
+    apb_xfer(1'b0, addr, 32'h0, value, err, aborted);
+    while (err || aborted) begin
+      refused++;
+      if (refused > 8)
+        fail($sformatf("read of 0x%03x refused %0d times after the core reset ended", addr, refused));
+      apb_xfer(1'b0, addr, 32'h0, value, err, aborted);
+    end
+    first_refused += refused;
+  endtask
+
+  task automatic first_core_access();
+    logic [31:0] value;
+    read_after_core_reset(CTRL, value);
+    if (value !== 32'h1)
+      fail($sformatf("CTRL reads 0x%08x in the first access served after a core reset, expected hold set", value));
+  endtask
+
+  // After an APB reset alone the first access, started in the first pclk cycle, is served normally.
+  task automatic first_apb_access(input int round, input logic [31:0] filter_value);
+    logic [31:0] value;
+    bit err;
+    bit aborted;
+    apb_at_once = 1'b1;
+    case (round % 3)
+      0: apb_xfer(1'b0, FILTER, 32'h0, value, err, aborted);
+      1: apb_xfer(1'b1, TS_WDATA_LO, 32'h3C3C_0000 + 32'(round), value, err, aborted);
+      default: apb_xfer(1'b0, CTRL, 32'h0, value, err, aborted);
+    endcase
+    if (err || aborted)
+      fail($sformatf("first access after an APB reset ended %s", aborted ? "abandoned" : "with pslverr"));
+    if (round % 3 == 0 && value !== filter_value)
+      fail($sformatf("FILTER reads 0x%08x in the first cycle after an APB reset, expected 0x%08x", value, filter_value));
+    if (round % 3 == 1)
+      apb_expect(TS_WDATA_LO, 32'h3C3C_0000 + 32'(round), "write in the first cycle after an APB reset");
+    if (round % 3 == 2 && value !== 32'h0)
+      fail($sformatf("CTRL reads 0x%08x in the first cycle after an APB reset, expected 0", value));
   endtask
 
   task automatic print_figures();
@@ -1219,6 +1335,28 @@ module schorl_trc_tb;
     print_figures();
   endtask
 
+  // CLUSTERS read while the core counts gives the count at one edge inside the access.
+  task automatic read_counters_in_traffic(input int last_count);
+    logic [31:0] value;
+    logic [31:0] frames_before;
+    int low;
+    int reads;
+    frames_before = 0;
+    reads = 0;
+    while (epoch_accepts < last_count) begin
+      low = epoch_accepts;
+      apb_read(CLUSTERS, value);
+      if (int'(value) < low || int'(value) > epoch_accepts)
+        fail($sformatf("CLUSTERS reads %0d in traffic, outside the %0d to %0d accepted during the access", value, low, epoch_accepts));
+      apb_read(FRAMES, value);
+      if (value < frames_before)
+        fail($sformatf("FRAMES reads %0d after %0d", value, frames_before));
+      frames_before = value;
+      reads++;
+    end
+    $display("CLUSTERS and FRAMES read %0d times each in traffic", reads);
+  endtask
+
   task automatic run_roundtrip();
     bit stopped;
     load_case("roundtrip");
@@ -1227,7 +1365,10 @@ module schorl_trc_tb;
     compare_mode = 1;
     bp_mode = 1;
     bp_percent = 40;
-    run_source(1'b0, 1, int'(clusters[0]), 1, stopped);
+    fork
+      run_source(1'b0, 1, int'(clusters[0]), 1, stopped);
+      read_counters_in_traffic(int'(clusters[0]) - 40);
+    join
     call(P_FINISH, frame_setting(), "roundtrip");
     call(P_STORE, 512);
   endtask
@@ -1331,7 +1472,10 @@ module schorl_trc_tb;
     compare_mode = 0;
     bp_mode = 1;
     bp_percent = 80;
-    run_source(1'b0, 1, int'(clusters[0]), 3, stopped);
+    fork
+      run_source(1'b0, 1, int'(clusters[0]), 3, stopped);
+      flush_and_frame_in_traffic();
+    join
 
     // the idle limit closes the last frame without a flush
     waited = 0;
@@ -1345,6 +1489,7 @@ module schorl_trc_tb;
         fail($sformatf("idle limit: %0d of %0d records arrived without a flush", decoded.size(), records[0]));
     end
     compare_records(records, 0, int'(records[0]), "idle");
+    check_short_frames();
     $display("idle limit closed the stream into %0d frames", decoded_frames);
 
     // a flush with no open frame sends nothing
@@ -1353,6 +1498,82 @@ module schorl_trc_tb;
     decode_all(frame_setting(), 1'b1);
     compare_records(records, 0, int'(records[0]), "idle after an empty flush");
     apb_expect(FRAMES, 32'(decoded_frames), "FRAMES after an empty flush");
+
+    filter_in_traffic();
+  endtask
+
+  // Flush requests and a new FRAME setting while records arrive.  Frames are then cut in other
+  // places than the model's, so the records are compared instead of the words.
+  localparam int SHORT_FRAME = 5;
+  int frame_change_word = -1;
+
+  task automatic flush_and_frame_in_traffic();
+    logic [31:0] ctrl;
+    wait (epoch_accepts >= 30);
+    apb_write(CTRL, 32'h4);
+    apb_read(CTRL, ctrl);
+    if (ctrl !== 32'h0)
+      fail($sformatf("CTRL reads 0x%08x after a flush in traffic", ctrl));
+    wait (epoch_accepts >= 55);
+    apb_write(CTRL, 32'h4);
+    wait (epoch_accepts >= 80);
+    apb_write(FRAME, {8'h0, setup[5][23:8], 8'(SHORT_FRAME)});
+    frame_change_word = got_words.size();
+    wait (epoch_accepts >= 100);
+    apb_write(CTRL, 32'h4);
+  endtask
+
+  // Frames whose header leaves after the FRAME write are cut by the new setting, except the open
+  // frame and one that may be waiting in the staging memory.
+  task automatic check_short_frames();
+    int index;
+    int frames;
+    logic [255:0] header;
+    index = 0;
+    frames = 0;
+    while (index < got_words.size()) begin
+      header = got_words[index];
+      if (index >= frame_change_word) begin
+        frames++;
+        if (frames > 2 && int'(header[31:24]) > SHORT_FRAME)
+          fail($sformatf("frame at word %0d holds %0d records after FRAME was set to %0d", index, header[31:24], SHORT_FRAME));
+      end
+      index += 1 + (int'(header[50:40]) + 31) / 32;
+    end
+    if (frames < 4)
+      fail($sformatf("only %0d frames after the FRAME write", frames));
+  endtask
+
+  // FILTER and INIT written while clusters are in the loop: either value may apply to a cluster
+  // in flight, so only the order of tracks and rows and the count of records are checked.
+  task automatic filter_in_traffic();
+    bit stopped;
+    int count;
+    frame_base = decoded_frames;
+    got_words.delete();
+    release_hold();
+    count = 60;
+    fork
+      run_source(1'b0, 0, count, 0, stopped);
+      begin
+        wait (epoch_accepts >= int'(records[0]) + 20);
+        apb_write(FILTER, 32'h0000_0135);
+        apb_write(INIT_P22, 32'h0000_0400);
+        wait (epoch_accepts >= int'(records[0]) + 40);
+        apb_write(FILTER, setup[1]);
+      end
+    join
+    call(P_HOLD_FLUSH);
+    repeat (300) @(negedge clk);
+    decode_all(SHORT_FRAME, 1'b1);
+    if (decoded.size() != count)
+      fail($sformatf("%0d records after FILTER changed in traffic, %0d clusters sent", decoded.size(), count));
+    for (int r = 0; r < count; r++)
+      if (decoded[r][16:0] !== clusters[r + 1][16:0])
+        fail($sformatf("record %0d after FILTER changed in traffic is for track %0d row %0d, sent track %0d row %0d",
+                       r, decoded[r][8:0], decoded[r][16:9], clusters[r + 1][8:0], clusters[r + 1][16:9]));
+    apb_expect(CLUSTERS, 32'(epoch_accepts), "CLUSTERS after FILTER changed in traffic");
+    apb_expect(FRAMES, 32'(frame_base + decoded_frames), "FRAMES after FILTER changed in traffic");
   endtask
 
   task automatic register_map();
@@ -1448,6 +1669,71 @@ module schorl_trc_tb;
       if (data !== pattern[column])
         fail($sformatf("track 511 column %0d reads %016x after writing %016x", column, data, pattern[column]));
     end
+
+    first_flag_in_flight();
+  endtask
+
+  // A cluster with the first flag offered while the previous cluster of its track is in the loop
+  // waits for the same-track spacing and then re-initializes the track.  Track 511 takes the same
+  // cluster with no cluster in flight, and both tracks must end with the same word.
+  task automatic first_flag_in_flight();
+    bit stopped;
+    logic [8:0]  track;
+    logic [7:0]  row;
+    logic [19:0] y;
+    logic [19:0] z;
+    logic [63:0] expected;
+    logic [63:0] data;
+    logic [63:0] reference;
+    logic [447:0] word;
+    longint previous_accept;
+    int sent;
+    track = store[1][456:448];
+    row = 8'd77;
+    y = 20'd291;
+    z = -20'sd50;
+    sent = int'(records[0]);
+    prefix_clusters[1] = {6'h0, 20'($signed(store[1][39:20]) >>> 2), 20'($signed(store[1][19:0]) >>> 2), 1'b0,
+                          store[1][407:400] + 8'd1, track};
+    prefix_clusters[2] = {6'h0, z, y, 1'b1, row, track};
+    prefix_clusters[3] = {6'h0, z, y, 1'b1, row, 9'd511};
+    compare_mode = 0;
+    release_hold();
+    run_source(1'b1, 0, 1, 0, stopped);
+    previous_accept = last_accept[track];
+    run_source(1'b1, 1, 3, 0, stopped);
+    if (last_accept[track] - previous_accept < TRACK_SPACING)
+      fail("the cluster with the first flag did not wait for the track in flight");
+    $display("cluster with the first flag accepted %0d cycles after the previous cluster of track %0d",
+             last_accept[track] - previous_accept, track);
+    call(P_HOLD_FLUSH);
+    repeat (300) @(negedge clk);
+
+    decode_all(frame_setting(), 1'b1);
+    if (decoded.size() != sent + 3)
+      fail($sformatf("%0d records after the first-flag clusters, %0d expected", decoded.size(), sent + 3));
+    for (int r = 0; r < sent; r++)
+      if (decoded[r] !== records[r + 1])
+        fail($sformatf("record %0d decodes as %015x, the model sends %015x", r, decoded[r], records[r + 1]));
+    if (decoded[sent][16:0] !== prefix_clusters[1][16:0])
+      fail($sformatf("record %015x for the cluster in flight", decoded[sent]));
+    for (int r = 1; r < 3; r++) begin
+      expected = {5'h0, z, y, 2'd1, row, r == 1 ? track : 9'd511};
+      if (decoded[sent + r] !== expected)
+        fail($sformatf("first-flag record %0d decodes as %015x, expected the raw record %015x", r, decoded[sent + r], expected));
+    end
+
+    for (int column = 0; column < 7; column++) begin
+      store_read(track, column, data);
+      store_read(9'd511, column, reference);
+      if (data !== reference)
+        fail($sformatf("track %0d column %0d reads %016x, the same cluster on an idle track gives %016x", track, column, data, reference));
+      word[64 * column +: 64] = data;
+    end
+    if (word[19:0] !== 20'(4 * y) || word[39:20] !== 20'(4 * z) || word[99:40] !== 60'h0)
+      fail($sformatf("re-initialized state %05x %05x %015x, expected x0 = 4y, x1 = 4z and zero slopes", word[19:0], word[39:20], word[99:40]));
+    if (word[407:400] !== row || word[415:408] !== 8'd1 || word[447:416] !== 32'h0)
+      fail($sformatf("re-initialized track has row %0d, hit count %0d, top bits %08x", word[407:400], word[415:408], word[447:416]));
   endtask
 
   task automatic run_passthrough();
@@ -1470,7 +1756,7 @@ module schorl_trc_tb;
   int sweep_cases = 0;
 
   // Runs the prefix case and resets the core in mid-traffic; the source is reset with it.
-  task automatic reset_in_traffic(input bit apb);
+  task automatic reset_in_traffic(input bit apb, input bit minimum = 1'b0);
     bit stopped;
     bit err;
     bit aborted;
@@ -1494,13 +1780,18 @@ module schorl_trc_tb;
         end
         stop_offers = 1'b1;
         accepted_before = epoch_accepts;
-        pulse_reset(1'b1, apb, RESET_NS);
+        if (minimum)
+          pulse_minimum(1'b1, apb);
+        else
+          pulse_reset(1'b1, apb, RESET_NS);
       end
     join
     stop_offers = 1'b0;
     if (!stopped)
       fail("the prefix case ran out before the reset");
-    repeat (8) @(negedge pclk);
+    // at the minimum the caller starts the next case in the first cycle after the reset
+    if (!minimum)
+      repeat (8) @(negedge pclk);
 
     // words before the reset are a prefix of the model's stream
     decode_all(32, 1'b0);
@@ -1509,11 +1800,12 @@ module schorl_trc_tb;
     for (int r = 0; r < decoded.size(); r++)
       if (decoded[r] !== prefix_records[r + 1])
         fail($sformatf("record %0d before the reset decodes as %015x, expected %015x", r, decoded[r], prefix_records[r + 1]));
-    $display("core reset after %0d accepted clusters, %0d words and %0d records out before it", accepted_before, got_words.size(), decoded.size());
+    $display("core reset%s after %0d accepted clusters, %0d words and %0d records out before it",
+             minimum ? string'(" at the minimum length") : string'(""), accepted_before, got_words.size(), decoded.size());
   endtask
 
   // APB resets in mid-traffic leave the core and the source alone.
-  task automatic apb_reset_in_traffic();
+  task automatic apb_reset_in_traffic(input bit minimum = 1'b0);
     bit stopped;
     bit err;
     bit aborted;
@@ -1530,7 +1822,11 @@ module schorl_trc_tb;
             apb_xfer(1'b1, TS_WDATA_LO, $urandom, value, err, aborted);
           join_none
           repeat (1 + round) @(negedge pclk);
-          pulse_reset(1'b0, 1'b1, RESET_NS + 10.0 * real'(round));
+          if (minimum) begin
+            pulse_minimum(1'b0, 1'b1);
+            first_apb_access(round, setup[1]);
+          end else
+            pulse_reset(1'b0, 1'b1, RESET_NS + 10.0 * real'(round));
           apb_expect(ID, ID_VALUE, "first access after the APB reset");
           apb_expect(FILTER, setup[1], "FILTER kept through the APB reset");
           apb_expect(CTRL, 32'h0, "hold kept clear through the APB reset");
@@ -1617,7 +1913,131 @@ module schorl_trc_tb;
     $display("reset sweep: %0d transfers, %0d ended with pslverr", sweep_cases, sweep_pslverr);
   endtask
 
-  task automatic run_reset(input bit core, input bit apb, input bit random_start);
+  // The sweep at the minimum lengths.  The reset edge steps through every clk cycle of the
+  // transfer, and the first access after the reset starts in its first pclk cycle, where a late
+  // acknowledge or a request that was not withdrawn would show.  The minima are set by clk at
+  // the scan shift rate, so the sweep also runs with clk at 100 MHz, in two places per cycle.
+  task automatic reset_sweep_minimum(input bit core, input bit apb, input bit shift_rate);
+    logic [31:0] value;
+    logic [31:0] first_value;
+    logic [31:0] table_before;
+    logic [31:0] table_after;
+    logic [11:0] entry;
+    string outcome;
+    string where;
+    bit err;
+    bit aborted;
+    bit first_err;
+    bit first_aborted;
+    int lead;
+    int steps;
+    int clk_step;
+    int cases;
+    int errors;
+    int abandoned;
+    real offset_ns;
+    phase = shift_rate ? "sweeping minimum resets over APB transfers at the shift rate" : "sweeping minimum resets over APB transfers";
+    if (shift_rate)
+      slow_clock(1'b1);
+    cases = 0;
+    errors = 0;
+    abandoned = 0;
+    first_refused = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      // before the setup phase only a core reset can start, once in each pclk cycle
+      for (int j = apb ? 0 : -6; j < 6; j++) begin
+        // at the functional rate three clk cycles of each pclk cycle, the other six over the other kinds
+        steps = j < 0 ? 1 : shift_rate ? 2 : 3;
+        for (int step = 0; step < steps; step++) begin
+          clk_step = j < 0 ? 4 : (kind % 3) + 3 * step;
+          offset_ns = 0.3 + real'(clk_step) * real'(period_ps) / 1000.0;
+          if (shift_rate && j >= 0)
+            offset_ns = 0.3 + 5.0 * real'(step) + 1.2 * real'(kind);
+          lead = j < 0 ? -j : 0;
+          where = $sformatf("reset at pclk cycle %0d and %0.2f ns", j, offset_ns);
+          entry = TABLE_Y + 12'(4 * (32 + cases % 32));
+          if (core || cases == 0)
+            apb_write(FILTER, 32'h123);
+          if (kind == 2)
+            apb_write(TS_WDATA_LO, 32'h5555_0000 + 32'(cases));
+          if (kind == 3) begin
+            apb_read(entry, table_before);
+            table_after = table_before ^ 32'h0000_0001;
+            if (table_after[12:0] == 0)
+              table_after = table_before;
+          end
+          fork
+            begin
+              repeat (lead) @(negedge pclk);
+              case (kind)
+                0: apb_xfer(1'b0, FILTER, 32'h0, value, err, aborted);
+                1: apb_xfer(1'b1, CTRL, 32'h0, value, err, aborted);
+                2: apb_xfer(1'b1, TS_WDATA_LO, 32'hAAAA_0000 + 32'(cases), value, err, aborted);
+                default: apb_xfer(1'b1, entry, table_after, value, err, aborted);
+              endcase
+            end
+            begin
+              @(negedge pclk);
+              repeat (j > 0 ? j : 0) @(negedge pclk);
+              #(offset_ns);
+              pulse_minimum(core, apb, !(apb && kind == 0 && step % 2 == 0));
+              if (core)
+                read_after_core_reset(FILTER, first_value);
+              else begin
+                apb_at_once = 1'b1;
+                apb_xfer(1'b0, FILTER, 32'h0, first_value, first_err, first_aborted);
+                if (first_err || first_aborted)
+                  fail($sformatf("first access after a minimum APB reset ended %s (%s)", first_aborted ? "abandoned" : "with pslverr", where));
+              end
+            end
+          join
+          cases++;
+          if (err)
+            errors++;
+          if (aborted)
+            abandoned++;
+          outcome = aborted ? "abandoned" : err ? "ended with pslverr" : "completed";
+          if (first_value !== (core ? 32'h44 : 32'h123))
+            fail($sformatf("FILTER reads 0x%08x in the first access after the reset, expected 0x%08x (%s, transfer %s)",
+                           first_value, core ? 32'h44 : 32'h123, where, outcome));
+          if (kind == 0 && !aborted && !err && value !== 32'h123 && value !== 32'h44)
+            fail($sformatf("FILTER read met by the reset ends without error and reads 0x%08x (%s)", value, where));
+
+          apb_expect(ID, ID_VALUE, "access after the minimum reset");
+          if (core && kind == 1) begin
+            apb_read(CTRL, value);
+            if (value !== 32'h1 && !(!err && value === 32'h0))
+              fail($sformatf("CTRL reads 0x%08x after a core reset met a CTRL write that %s (%s)", value, outcome, where));
+          end
+          if (kind == 2) begin
+            apb_read(TS_WDATA_LO, value);
+            if (core && value !== 32'h0 && !(!err && value === 32'hAAAA_0000 + 32'(cases - 1)))
+              fail($sformatf("TS_WDATA_LO reads 0x%08x after a core reset met a write that %s (%s)", value, outcome, where));
+            if (!core && value !== 32'h5555_0000 + 32'(cases - 1) && value !== 32'hAAAA_0000 + 32'(cases - 1))
+              fail($sformatf("TS_WDATA_LO reads 0x%08x after an APB reset met its write (%s)", value, where));
+          end
+          if (kind == 3) begin
+            apb_read(entry, value);
+            if (!aborted && !err && value !== table_after)
+              fail($sformatf("table write completed but the entry reads 0x%08x (%s)", value, where));
+            if (core && err && value !== table_before)
+              fail($sformatf("table write that ended with pslverr changed the entry to 0x%08x (%s)", value, where));
+            if (value !== table_after && value !== table_before)
+              fail($sformatf("table entry reads 0x%08x after a reset met its write (%s)", value, where));
+            apb_write(entry, table_before);
+          end
+          if (core)
+            accepts_barred = 1'b1;
+        end
+      end
+    end
+    if (shift_rate)
+      slow_clock(1'b0);
+    $display("minimum reset sweep%s: %0d transfers, %0d ended with pslverr, %0d abandoned, %0d first accesses refused",
+             shift_rate ? string'(" at the shift rate") : string'(""), cases, errors, abandoned, first_refused);
+  endtask
+
+  task automatic run_reset(input bit core, input bit apb, input bit random_start, input bit minimum_start);
     logic [31:0] value;
     bit stopped;
     if (random_start) begin
@@ -1639,7 +2059,10 @@ module schorl_trc_tb;
       penable = 1'b0;
       cl_valid = 1'b0;
       #($urandom % 7);
-      pulse_reset(1'b1, 1'b1, RESET_NS);
+      if (minimum_start)
+        pulse_minimum(1'b1, 1'b1);
+      else
+        pulse_reset(1'b1, 1'b1, RESET_NS);
       repeat (4) @(negedge pclk);
       armed = 1'b1;
     end else
@@ -1686,6 +2109,41 @@ module schorl_trc_tb;
       run_source(1'b0, 1, int'(clusters[0]), 0, stopped);
       call(P_FINISH, frame_setting(), "after the reset sweep");
     end
+
+    // MINIMUM LENGTHS
+    // The same steps with every reset at exactly its minimum low time, each followed by an
+    // access in its first cycle.
+    phase = "resets at the minimum lengths";
+    pulse_minimum(1'b1, 1'b0);
+    if (core) begin
+      load_prefix("reset_a");
+      load_case("reset_b");
+      got_words.delete();
+      first_core_access();
+      call(P_CONFIGURE);
+      release_hold();
+      reset_in_traffic(apb, 1'b1);
+      start_case(1'b0, 1'b1);
+      compare_mode = 1;
+      run_source(1'b0, 1, int'(clusters[0]), 1, stopped);
+      call(P_FINISH, frame_setting(), "after the minimum reset");
+      call(P_STORE, 4);
+    end else begin
+      load_case("reset_a");
+      start_case(1'b0, 1'b1);
+      apb_reset_in_traffic(1'b1);
+      call(P_FINISH, frame_setting(), "through the minimum APB resets");
+    end
+
+    reset_sweep_minimum(core, apb, 1'b0);
+    reset_sweep_minimum(core, apb, 1'b1);
+
+    if (core) begin
+      start_case(1'b0);
+      compare_mode = 1;
+      run_source(1'b0, 1, int'(clusters[0]), 0, stopped);
+      call(P_FINISH, frame_setting(), "after the minimum reset sweep");
+    end
   endtask
 
 
@@ -1718,7 +2176,7 @@ module schorl_trc_tb;
       default:        fail("unknown test");
     endcase
     if (reset_kind != 0)
-      run_reset(reset_kind != 2, reset_kind != 1, reset_kind == 3);
+      run_reset(reset_kind != 2, reset_kind != 1, reset_kind != 1, reset_kind == 2);
     repeat (10) @(negedge clk);
     $display("BENCH PASS");
     $finish;
