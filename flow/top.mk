@@ -24,7 +24,7 @@ TOP_FRONT_INPUTS = flow/top/command.mk flow/top/config.mk flow/floorplan_top.py 
 	flow/scripts/tapcell_top.tcl flow/scripts/pdn_top.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/slice_registers_top.tcl \
 	$(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib $(LANE_VIEWS)/trc_mac_lane_fast.lib
 TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_cts_top.tcl \
-	flow/scripts/post_cts_top.tcl flow/scripts/clock_balance_top.tcl \
+	flow/scripts/post_cts_top.tcl flow/scripts/clock_balance_top.tcl flow/scripts/clock_split_top.tcl \
 	flow/scripts/scan_restitch_top.tcl
 TOP_GRT_INPUTS = flow/scripts/pre_grt_top.tcl
 TOP_FINISH_INPUTS = flow/top/finish.mk $(LANE_VIEWS)/trc_mac_lane.gds

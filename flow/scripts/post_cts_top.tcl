@@ -1,4 +1,5 @@
 source $::env(TOP_SCRIPTS_DIR)/clock_balance_top.tcl
+source $::env(TOP_SCRIPTS_DIR)/clock_split_top.tcl
 source $::env(TOP_SCRIPTS_DIR)/scan_restitch_top.tcl
 
 # PORT BUDGETS ON THE BUILT TREE

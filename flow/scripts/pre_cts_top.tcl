@@ -12,3 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 951 "pre_cts_top: $parked lane and SRAM clock pins taken off the tree"
+
+# CELL PADDING
+# The flow's legalizers after the tree and after global routing read this setting.
+set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) $::env(BACK_CELL_PAD_IN_SITES)

@@ -1,6 +1,9 @@
 # HOLD MARGIN
 set ::env(HOLD_SLACK_MARGIN) $::env(BACK_HOLD_SLACK_MARGIN)
 
+# CELL PADDING
+set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) $::env(BACK_CELL_PAD_IN_SITES)
+
 # LAYER ADJUSTMENT
 # The platform keeps a quarter of every layer's tracks from the global router. At that, the top's
 # overflow sat at the corridor's edges and the channels' mouths and fell only slowly, detours costing

@@ -61,6 +61,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/slice_registers_top.tcl
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
+# Every repair of slew and capacitance aims 20% inside the limits. Run top-016 left 96 pins over the
+# 320 ps slew limit at SS (worst 425 ps) and one over its capacitance limit after routing, with
+# estimates at global routing that had been repaired to the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # REPORTS
 # The stock metrics reports take minutes a stage at this size.
 export SKIP_REPORT_METRICS = 1
