@@ -9,10 +9,12 @@ include flow/lane.mk
 include flow/top.mk
 include flow/views.mk
 
-.PHONY: test ci generated schedule cases function early check-floorplan signoff signoff-lane signoff-top checks \
+.PHONY: test ci generated schedule cases function early early-lane early-top check-floorplan signoff signoff-lane signoff-top checks \
 	scan-shift reset-x flat-timing vt-share start-utilization ir-split bus-plan views clean
 
 # CI
+# .ci/run calls this with make -j3. The function checks read no layout, so they run beside the lane's flow,
+# and the early checks and the floorplan check run side by side once their databases exist.
 test: generated function early check-floorplan
 
 ci: test
@@ -37,8 +39,12 @@ function:
 	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/top-function
 
 # CONSTRAINTS AND PLACEMENT
-early: lane-views top-place
+early: early-lane early-top
+
+early-lane: lane-views
 	$(SIGNOFF) run signoff/trc_mac_lane.toml -j $(SIGNOFF_JOBS) --early $(LANE_RESULTS)/3_place.odb --out build/signoff/lane-early
+
+early-top: top-place
 	$(SIGNOFF) run signoff/schorl_trc.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/3_6_place_repair_timing.odb --out build/signoff/top-early
 
 check-floorplan: top-place

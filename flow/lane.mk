@@ -5,10 +5,12 @@ LANE_VIEWS = $(LANE_WORK)/views
 
 # DFFHQx4 has no scan twin, and the platform's config.mk overwrites DONT_USE_CELLS unless make gets it here.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-LANE_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+# With -j1 the flow's own steps stay in sequence when the project's make runs jobs side by side.
+LANE_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
 	WORK_HOME=$(LANE_WORK) DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-.PHONY: lane-inputs lane-synth lane-place lane-route lane-final lane-views
+.PHONY: lane-inputs lane-synth lane-place lane-route lane-final lane-views lane-views-slow lane-views-fast \
+	lane-views-typical
 
 # INPUT CONTENT
 # ORFS rebuilds by dates. A checkout has new dates and a changed configuration may have none, so the
@@ -42,12 +44,16 @@ lane-final: lane-route
 	test -f $(LANE_RESULTS)/6_final.gds || $(LANE_MAKE) finish
 
 # One session for each corner: with both loaded, write_timing_model gives the fast view the slow clock-to-output.
-lane-views: lane-final
+# The sessions only read the final database, so they can run side by side.
+lane-views: lane-views-slow lane-views-fast lane-views-typical
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/trc_mac_lane.gds
+
+lane-views-slow lane-views-fast: lane-views-%: lane-final
 	mkdir -p $(LANE_VIEWS)
-	$(LANE_MAKE) run CORNERS=slow LANE_VIEWS=$(LANE_VIEWS) \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_slow
-	$(LANE_MAKE) run CORNERS=fast LANE_VIEWS=$(LANE_VIEWS) \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_fast
+	$(LANE_MAKE) run CORNERS=$* LANE_VIEWS=$(LANE_VIEWS) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_$*
+
+lane-views-typical: lane-final
+	mkdir -p $(LANE_VIEWS)
 	$(LANE_MAKE) run CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' LANE_VIEWS=$(LANE_VIEWS) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/views_lane.tcl RUN_LOG_NAME_STEM=7_views_typical
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/trc_mac_lane.gds

@@ -8,7 +8,8 @@ LANE_VIEWS ?= $(CURDIR)/build/lane/views
 LANE_REPORTS ?= $(CURDIR)/build/lane/reports/asap7/trc_mac_lane/base
 
 include flow/top/command.mk
-TOP_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+# As for the lane, -j1 keeps the flow's steps in sequence under a parallel make.
+TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	LANE_VIEWS=$(LANE_VIEWS) TOP_FLOORPLAN=$(TOP_FLOORPLAN)
 
