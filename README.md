@@ -127,9 +127,10 @@ It regenerates the schedule package and the test cases and compares them with th
 files, runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, builds the lane
 to its views and the top through placement repair, runs `signoff run --early` on both placed
 databases, holds the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`), and
-compares the generated IR sources with `signoff/schorl_trc.power.toml`. From an empty build folder
-it took 22.5 minutes on this machine (15 cores) at commit 709ee9d, before coverage was added;
-coverage adds about 2.6 minutes.
+compares the generated IR sources with `signoff/schorl_trc.power.toml`. `.ci/run` calls it as
+`make -j3 --output-sync=target test`, so the function checks run beside the lane's flow. From an
+empty build folder it took 17.7 minutes on this machine (15 cores, shared with a place-and-route
+run) at commit 4f4198e, against 22.1 minutes with one job.
 
 `make -k signoff` from an empty build folder (run 016, 8 threads a stage) took about 67 minutes to
 global routing, 134 minutes of detailed routing, 8 minutes of ECO, 6 minutes to the GDS, 21 minutes
@@ -142,6 +143,7 @@ of sign-off for both levels and 11 minutes of own checks: about 4 hours in all.
 | `make top-eco` | the metal-free ECO on the routed top (extraction, then threshold-flavour swaps), into `5_4_eco.odb` |
 | `make top-final` | the top through clock tree, routing, the ECO and GDS |
 | `make -k signoff` | every level to GDS, `signoff` on each, and the project's own checks |
+| `make views` | the top's hand-off views in `build/views/top/`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode (read back in `runs/views-016.rst`) |
 
 Stages are kept while the content of their inputs is unchanged. The top's placement stages hang on
 the RTL, constraints, floorplan and placement scripts and the lane's views; the clock tree on
