@@ -217,3 +217,23 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 4 (stopped at 30 iterations)
      - 9,963.6
+   * - views-016
+     - schorl_trc
+     - 75fd984
+     - hand-off views written from run 016's final database and read back (LEF, Liberty at SS, TT, FF, SDC per mode)
+     - +5.21 (func view session)
+     - not measured
+     - -0.51 (func view session)
+     - not applicable
+     - not applicable
+     - not measured
+   * - top-017
+     - schorl_trc
+     - fb9b786
+     - make signoff from an empty build folder, stopped in this record at detailed-routing iteration 13; cell padding after the tree, slew and capacitance repair at 20% margin, long clock nets cut
+     - -54.0 (global route)
+     - -73,404 (global route)
+     - -27.4 (global route)
+     - 0
+     - 473 at iteration 13
+     - not measured
