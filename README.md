@@ -82,6 +82,24 @@ The design is **not signed off**. Figures in this section are from top run 016 (
   flops) and the lane's chain, four-state reset (gate netlist and RTL), starting utilization
   51.99%, and the IR split (sum 1.82% on VSS and 1.65% on VDD against 3%). The floorplan and scan
   rules pass in `make test`. Each own check was seen to fail on a bad input (see below).
+- Hand-off views: `make views` writes the top's GDS, LEF abstract, Liberty model per corner,
+  netlists, SPEF and SDC per mode. Read back on run 016, the LEF matches the database in outline
+  and all 1,086 pins, and setup in the Liberty views matches routed timing within 0.1 ps at SS and
+  FF (`runs/views-016.rst`).
+- The bench runs each reset at exactly its minimum (`rst_n` 60 ns, `presetn` 70 ns) alone and
+  together, swept through every `clk` cycle of a `pclk` cycle, with an access in the first cycle
+  after each, and has a run for every row of the interface document's table of meeting requests.
+  All 11 bench entries pass.
+- The ECO's closing report is true: it searches again before it reports, and stops if the timer's
+  worst slack differs from the worst path (it printed a stale -4,495.5 ps in run 016).
+
+Run 017 (commit fb9b786, `runs/top-017.rst`) was started from an empty build folder with cell
+padding after the tree, slew and capacitance repair 20% inside the limits, and long clock nets cut.
+It had reached iteration 13 of detailed routing (473 markers) when this README was written, so none
+of its figures replace run 016's. It cut the densest bins and the hold buffers after global
+routing (13,405 against 15,106), but ended global routing with hold at -27.4 ps, and its router
+converges no faster. Trials on its clock tree traced two causes in the clock changes and show a way
+to 4,549 hold buffers after the tree, against 9,386.
 
 Open (each a row in `signoff/pending`):
 
@@ -115,7 +133,17 @@ Open (each a row in `signoff/pending`):
     every cycle in which row 3 holds a valid cluster. That the values of an empty slot never reach a
     port is our reading of the schedule (products stay in their slot's chains, every write field is
     reloaded each grid period, and the write needs the valid bit), not a proof.
-- The hold repair after the tree adds 8,844 buffers, and global routing another 91 (run 016).
+- Hold buffers: 9,281 after the tree and 15,106 after global routing in run 016, counted by
+  `flow/scripts/hold_buffers_top.tcl` (the repair's log counts only its last pass). Most end on
+  paths between registers; 1,671 sit on the pass-through's 288 input bits.
+- The supply stacks under the M5 straps are off the M3 grid, so each landing pad blocks four M3
+  tracks instead of three (`runs/top-016-marker-1.png`). The short of run 016 is a wire on the
+  neighbouring track overlapping a VDD pad by 3 nm.
+- In the Liberty views, hold at the outputs reads up to 28 ps optimistic, because the model keeps
+  one clock-to-output arrival per edge (`runs/views-016.rst`).
+- APB, `pclk`, `presetn` and scan pins sit on the south edge on M5. In a north-south stack of
+  abutted slices only the southernmost slice's pins can be reached (integration notes, found from
+  the pin map, not tried at chip level).
 
 ## Building and testing
 
