@@ -154,7 +154,7 @@ Other views read back
 - Netlists: ``schorl_trc_pg.v`` has the same 73,929 instances of the same masters as
   ``schorl_trc.v``, VDD and VSS as inout ports, and both supplies on every instance.
 - SPEF and SDC: OpenSTA read ``schorl_trc.v``, the SPEF at slow and fast, and each SDC view, without
-  ``SIGNOFF_MODE`` or the sign-off helpers. It reads func at +5.21 ps setup and -0.51 ps hold, and shift
+  ``SIGNOFF_MODE`` or the sign-off command's Tcl procedures. It reads func at +5.21 ps setup and -0.51 ps hold, and shift
   at +587.99 and +1.20 ps, as the sessions above did. The 703 drivers left unannotated are the 73
   unread inputs and 630 clock-tree outputs with no net (clkload cells and leaf buffers).
 
