@@ -129,11 +129,17 @@ With both, port-register leaves stand -50.4 to +28.8 ps from the mean (run 017: 
 Lanes 4 to 7 stay 65 to 83 ps early, since no leaf near them arrives as early as a lane needs; they
 need a delay on their own clock branch.
 
+The second trial was taken on through global routing. There it did not hold up: setup after the
+repair was -76.8 ps (run 017: -54.0), 2,420 endpoints missed hold before the hold repair (1,590),
+and after 45 minutes that repair had added 2,716 buffers and still read -95.0 ps on
+``u_prop/u_hits_store/g_row[0].g_stored.value_q[2]`` when it was stopped. So the hold buffers that
+the tree no longer adds come back at global routing, and neither change has gone into the flow.
+
 Next
 ----
 
-- Feed the cut's copies from the cut buffer's own net, and keep port-register leaf moves within
-  40 um (the two trials above), then give the lanes delay of their own on their branch.
+- Find why hold at ``u_hits_store`` stays at -95 ps in the second trial before using either clock
+  change, and give the lanes delay of their own on their branch.
 - Put the supply stacks on the M3 grid. Every M5 VSS strap centre sits 3 nm off an M3 track and
   every VDD centre half a pitch off, so each 90 nm pad blocks four M3 tracks where three would do.
   A VSS stripe at offset 0.297 um and a VDD stripe 0.216 um east of it (spacing 0.096, which the
@@ -151,6 +157,7 @@ Not checked
 
 Detailed routing had not ended when this record was written, so no ECO, GDS, sign-off or own check
 of this run exists, and the slew and clock-slew figures above are estimates with placement or
-global-route parasitics. The trials ran on a scratch copy with 4 threads, and only to the clock tree.
+global-route parasitics. The trials ran on a scratch copy with 4 threads, to the clock tree, and
+one of them into the hold repair of global routing.
 
 .. image:: top-017.png

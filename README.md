@@ -98,8 +98,9 @@ padding after the tree, slew and capacitance repair 20% inside the limits, and l
 It had reached iteration 13 of detailed routing (473 markers) when this README was written, so none
 of its figures replace run 016's. It cut the densest bins and the hold buffers after global
 routing (13,405 against 15,106), but ended global routing with hold at -27.4 ps, and its router
-converges no faster. Trials on its clock tree traced two causes in the clock changes and show a way
-to 4,549 hold buffers after the tree, against 9,386.
+converges no faster. Trials on its clock tree traced two causes in the clock changes and cut the
+tree's hold buffers from 9,386 to 4,549, but at global routing the same trial missed setup by
+-76.8 ps and hold by -95.0 ps, so neither change is in the flow.
 
 Open (each a row in `signoff/pending`):
 
