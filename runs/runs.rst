@@ -230,10 +230,10 @@ Overflow is global-route overflow. DRC is the router's violation count.
    * - top-017
      - schorl_trc
      - fb9b786
-     - make signoff from an empty build folder, stopped in this record at detailed-routing iteration 13; cell padding after the tree, slew and capacitance repair at 20% margin, long clock nets cut
-     - -54.0 (global route)
-     - -73,404 (global route)
-     - -27.4 (global route)
+     - make signoff from an empty build folder through detailed routing and the metal-free ECO, sign-off not read; cell padding after the tree, slew and capacitance repair at 20% margin, long clock nets cut
+     - +6.6 (ECO, flow extraction)
+     - 0 (ECO)
+     - -25.5 (ECO, flow extraction)
      - 0
-     - 473 at iteration 13
+     - 21 (stopped at 30 iterations)
      - not measured

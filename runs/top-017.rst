@@ -7,10 +7,9 @@ What ran
 A new worktree at fb9b786 with an empty build folder ran ``make -k signoff TOP_RUN=top-017
 SIGNOFF_RECORD=--record`` from 17:27. Threads: 8 for every OpenROAD stage. The lane was rebuilt
 in the same run. The top reached detailed routing 55 minutes later. Detailed routing was still
-running when this record was written, at iteration 13 of 30 with 473 markers, and its iterations
-took 10 to 13 minutes each against 3 to 6 in run 016. So this record has the figures up to global
-routing and the router's course, and no sign-off. The run was left going; its later results are not
-part of this record.
+running when this record was first written, at iteration 13 of 30 with 473 markers, and its
+iterations took 10 to 13 minutes each against 3 to 6 in run 016. The route and the ECO were added
+when they ended; sign-off was not read.
 
 Changes and their causes
 ------------------------
@@ -100,6 +99,24 @@ though. At iteration 10, 614 of its 1,014 markers lie in one 20 um tile (x 100 t
 between lane 3, the SRAM rows and the corridor's west edge, against 195 there in run 016. That tile
 holds 110 more hold buffers than in run 016, and lane operands took 197 hold buffers against 126.
 
+Detailed routing and the ECO
+----------------------------
+
+The run went on after the sections above were written. Detailed routing stopped at its 30-iteration
+limit after 4 h 12 min with 21 markers (run 016: 4 after 134 min): 9 metal spacing, 6 end-of-line
+keep-out, 4 shorts and 2 end-of-line spacing, on M2 (11), M3 (7), M1 (2) and M4 (1), 8 of them
+against VDD or VSS. Twelve lie in the tile beside lane 3 (x 100 to 120, y 40 to 60), one at the
+pass-through's first station. The padding therefore made the router's end worse, not better. The
+metal-free ECO then read::
+
+    [INFO FLW-0980] eco_vt: before: worst setup -113.87 ps, worst hold -42.57 ps
+    [INFO FLW-0983] eco_vt: 2093 cells swapped, 497 now SLVT, 1596 now RVT
+    [INFO FLW-0980] eco_vt: round 4: worst setup 6.57 ps, worst hold -25.49 ps
+
+Its closing report lists 49 pins over the 320 ps slew limit (worst 437.7 ps at
+``u_prop/_21406_/B2``) and one over its capacitance limit, with the flow's slow and fast corners.
+Sign-off of this database had not run when this was written.
+
 Causes found in this run's timing
 ---------------------------------
 
@@ -155,9 +172,8 @@ Next
 Not checked
 -----------
 
-Detailed routing had not ended when this record was written, so no ECO, GDS, sign-off or own check
-of this run exists, and the slew and clock-slew figures above are estimates with placement or
-global-route parasitics. The trials ran on a scratch copy with 4 threads, to the clock tree, and
+No sign-off or own check of this run was read. The slew figures of the ECO come from the flow's
+extraction at its two corners, and the clock-slew figures are estimates with placement parasitics. The trials ran on a scratch copy with 4 threads, to the clock tree, and
 one of them into the hold repair of global routing.
 
 .. image:: top-017.png

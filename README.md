@@ -95,10 +95,10 @@ The design is **not signed off**. Figures in this section are from top run 016 (
 
 Run 017 (commit fb9b786, `runs/top-017.rst`) was started from an empty build folder with cell
 padding after the tree, slew and capacitance repair 20% inside the limits, and long clock nets cut.
-It had reached iteration 13 of detailed routing (473 markers) when this README was written, so none
+Its detailed routing stopped at 30 iterations with 21 markers (run 016: 4), and after the ECO it
+read setup +6.6 ps and hold -25.5 ps with the flow's extraction. Its sign-off was not read, so none
 of its figures replace run 016's. It cut the densest bins and the hold buffers after global
-routing (13,405 against 15,106), but ended global routing with hold at -27.4 ps, and its router
-converges no faster. Trials on its clock tree traced two causes in the clock changes and cut the
+routing (13,405 against 15,106), but the padding left the router worse at its end. Trials on its clock tree traced two causes in the clock changes and cut the
 tree's hold buffers from 9,386 to 4,549, but at global routing the same trial missed setup by
 -76.8 ps and hold by -95.0 ps, so neither change is in the flow.
 
