@@ -79,6 +79,107 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloni
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -max_buffer_percent 2 -verbose
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every digital port and the logic. In run top-021 port scan_in[11]
+# drove a scan flop's SI directly: the scan stitch after placement had hung the flop on the port, and
+# no repair buffered it (run top-020 had a hold buffer there by chance). The stitch after the tree now
+# buffers such a chain head (scan_restitch_top.tcl). Here, an input port whose net still reaches
+# anything other than a buffer gets one, and every cell that the port fed moves behind it. Clock ports
+# are left to the tree.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  set bare 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+      set bare 1
+    }
+  }
+  if {!$bare || $clock} continue
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer_master "eco_port_buffer_[llength $port_buffers]"]
+  set new_net [odb::dbNet_create $block "eco_port_net_[llength $port_buffers]"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $name
+}
+global_connect
+utl::info FLW 948 "eco_route: [llength $port_buffers] input ports buffered: $port_buffers"
+
+# MARKERS OF THE FIRST ROUTE
+# Runs top-016 to top-021 left their last markers at the south mouth of channel 2, where the cells
+# stand at about 94% of the area and the supply takes M5 to M7. In run top-021 the repair put its new
+# buffers there, and with every other wire held the router found no room: 214 of the second pass's
+# 216 markers lay there, and the new wires' detours read setup -265.5 ps. So no new, resized or moved
+# cell may stand within zone_halo of a first-route marker (a hard placement blockage while the cells
+# are legalized), and every net with a shape within release_halo of one keeps its wire but is not
+# held, so that the router can take it up and route it again. A net with a pin on a cell beside a
+# new or moved one stays held, because its pin may have lost its access point there (DRT-1231 on run
+# top-020's ECO), which would stop the router.
+set zone_halo 2.0 ;# um
+set release_halo 3.0 ;# um
+set bin_size [expr {5 * $dbu}]
+proc box_bins {x1 y1 x2 y2} {
+  set keys {}
+  for {set i [expr {$x1 / $::bin_size}]} {$i <= $x2 / $::bin_size} {incr i} {
+    for {set j [expr {$y1 / $::bin_size}]} {$j <= $y2 / $::bin_size} {incr j} {
+      lappend keys $i,$j
+    }
+  }
+  return $keys
+}
+proc binned_hit {bins x1 y1 x2 y2} {
+  foreach key [box_bins $x1 $y1 $x2 $y2] {
+    if {![dict exists $bins $key]} continue
+    foreach box [dict get $bins $key] {
+      lassign $box a1 b1 a2 b2
+      if {$a1 <= $x2 && $x1 <= $a2 && $b1 <= $y2 && $y1 <= $b2} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set marker_bins {}
+set zone_boxes {}
+set first_markers 0
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set text [read $report]
+close $report
+foreach {match x1 y1 x2 y2} [regexp -all -inline \
+    {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+  set box [list [expr {round(($x1 - $release_halo) * $dbu)}] [expr {round(($y1 - $release_halo) * $dbu)}] \
+    [expr {round(($x2 + $release_halo) * $dbu)}] [expr {round(($y2 + $release_halo) * $dbu)}]]
+  foreach key [box_bins {*}$box] {
+    dict lappend marker_bins $key $box
+  }
+  lappend zone_boxes [list [expr {round(($x1 - $zone_halo) * $dbu)}] [expr {round(($y1 - $zone_halo) * $dbu)}] \
+    [expr {round(($x2 + $zone_halo) * $dbu)}] [expr {round(($y2 + $zone_halo) * $dbu)}]]
+  incr first_markers
+}
+if {$first_markers != [regexp -all {violation type:} $text]} {
+  utl::error FLW 950 "eco_route: [regexp -all {violation type:} $text] markers in 5_route_drc.rpt, $first_markers boxes read"
+}
+
 # BUS PLAN AREAS
 # The chains_north region keeps every cell outside its group out of the north area, so new buffers on
 # the pt_in chains join the group before legalization. In a database from the flow every older chain
@@ -104,8 +205,48 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set core [$block getCoreArea]
+set zone_blockages {}
+foreach box $zone_boxes {
+  lassign $box x1 y1 x2 y2
+  set x1 [expr {max($x1, [$core xMin])}]
+  set y1 [expr {max($y1, [$core yMin])}]
+  set x2 [expr {min($x2, [$core xMax])}]
+  set y2 [expr {min($y2, [$core yMax])}]
+  if {$x1 < $x2 && $y1 < $y2} {
+    lappend zone_blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  }
+}
+set zone_cells 0
+foreach inst $locked {
+  set bbox [$inst getBBox]
+  foreach box $zone_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$bbox xMin] < $x2 && $x1 < [$bbox xMax] && [$bbox yMin] < $y2 && $y1 < [$bbox yMax]} {
+      incr zone_cells
+      break
+    }
+  }
+}
+set unlocked_in_zone 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER} || [[$inst getMaster] isBlock]} continue
+  set bbox [$inst getBBox]
+  foreach box $zone_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$bbox xMin] < $x2 && $x1 < [$bbox xMax] && [$bbox yMin] < $y2 && $y1 < [$bbox yMax]} {
+      incr unlocked_in_zone
+      break
+    }
+  }
+}
+utl::info FLW 949 "eco_route: [llength $zone_blockages] placement blockages within $zone_halo um of the first\
+  route's $first_markers markers, over $zone_cells locked cells; $unlocked_in_zone new or changed cells there before legalization"
 if {[catch {detailed_placement} message]} {
   utl::error FLW 972 "eco_route: detailed placement failed: $message"
+}
+foreach blockage $zone_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -211,47 +352,6 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# MARKERS OF THE FIRST ROUTE
-# Markers that the first detailed route left would stay under held wires. Every net with a shape
-# within 1 um of one keeps its wire but is not held, so that the router can rip it up and route it
-# again. A net with a pin on a cell beside a new or moved one stays held, because its pin may have
-# lost its access point there (DRT-1231 on run top-020's ECO), which would stop the router.
-set bin_size [expr {5 * $dbu}]
-proc box_bins {x1 y1 x2 y2} {
-  set keys {}
-  for {set i [expr {$x1 / $::bin_size}]} {$i <= $x2 / $::bin_size} {incr i} {
-    for {set j [expr {$y1 / $::bin_size}]} {$j <= $y2 / $::bin_size} {incr j} {
-      lappend keys $i,$j
-    }
-  }
-  return $keys
-}
-proc binned_hit {bins x1 y1 x2 y2} {
-  foreach key [box_bins $x1 $y1 $x2 $y2] {
-    if {![dict exists $bins $key]} continue
-    foreach box [dict get $bins $key] {
-      lassign $box a1 b1 a2 b2
-      if {$a1 <= $x2 && $x1 <= $a2 && $b1 <= $y2 && $y1 <= $b2} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-set marker_bins {}
-set first_markers 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-foreach {match x1 y1 x2 y2} [regexp -all -inline \
-    {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} [read $report]] {
-  set box [list [expr {round(($x1 - 1.0) * $dbu)}] [expr {round(($y1 - 1.0) * $dbu)}] \
-    [expr {round(($x2 + 1.0) * $dbu)}] [expr {round(($y2 + 1.0) * $dbu)}]]
-  foreach key [box_bins {*}$box] {
-    dict lappend marker_bins $key $box
-  }
-  incr first_markers
-}
-close $report
 set changed_bins {}
 set halo [expr {$dbu / 2}]
 foreach inst $changed_insts {
@@ -316,8 +416,8 @@ if {$routed_again} {
     lappend held [list $net $wire [join $shapes]]
     incr held_shapes [llength $shapes]
   }
-  utl::info FLW 944 "eco_route: [llength $held] nets held with $held_shapes shapes, $released nets within 1 um\
-    of the $first_markers markers of the first route left to the router"
+  utl::info FLW 944 "eco_route: [llength $held] nets held with $held_shapes shapes, $released nets within\
+    $release_halo um of the $first_markers markers of the first route left to the router"
 }
 
 # DETAILED ROUTE
