@@ -251,6 +251,25 @@ foreach entry $links {
     [$flop findITerm SI] disconnect
   }
   set previous $first_net
+
+  # A chain whose first flop hung on its scan_in port directly gets a buffer at the port, since a port
+  # must meet a buffer. In run top-021 scan_in[11] drove a flop's SI with nothing between, which failed
+  # sign-off's port buffer rule.
+  if {[llength [$first_net getBTerms]] > 0 && [llength [$first_net getITerms]] == 0} {
+    set port [lindex [$first_net getBTerms] 0]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set bx [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set by [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set head_net [odb::dbNet_create $block "scan_in_head_$chain"]
+    [$buffer findITerm A] connect $first_net
+    [$buffer findITerm Y] connect $head_net
+    set previous $head_net
+    incr port_buffers
+  }
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
