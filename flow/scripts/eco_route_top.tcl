@@ -126,16 +126,15 @@ utl::info FLW 948 "eco_route: [llength $port_buffers] input ports buffered: $por
 
 # MARKERS OF THE FIRST ROUTE
 # Runs top-016 to top-021 left their last markers at the south mouth of channel 2, where the cells
-# stand at about 94% of the area and the supply takes M5 to M7. In run top-021 the repair put its new
-# buffers there, and with every other wire held the router found no room: 214 of the second pass's
-# 216 markers lay there, and the new wires' detours read setup -265.5 ps. So no new, resized or moved
-# cell may stand within zone_halo of a first-route marker (a hard placement blockage while the cells
-# are legalized), and every net with a shape within release_halo of one keeps its wire but is not
-# held, so that the router can take it up and route it again. A net with a pin on a cell beside a
-# new or moved one stays held, because its pin may have lost its access point there (DRT-1231 on run
-# top-020's ECO), which would stop the router.
+# stand at about 94% of the area and the supply takes M5 to M7. In run top-021 the repair put new
+# buffers there and nets beside the markers were routed again between held wires: 214 of 216 markers
+# stayed there, and the detours read setup -265.5 ps. Releasing every net within 3 um of a marker
+# made it worse on the same database (339 markers after the first pass, setup -258.7 ps). So no new,
+# resized or moved cell may stand within zone_halo of a first-route marker (a hard placement blockage
+# while the cells are legalized), the nets there keep the first route's wires, and the second pass
+# routes again only nets of markers outside that zone. What the first route left in the zone stays
+# as it was.
 set zone_halo 2.0 ;# um
-set release_halo 3.0 ;# um
 set bin_size [expr {5 * $dbu}]
 proc box_bins {x1 y1 x2 y2} {
   set keys {}
@@ -159,25 +158,29 @@ proc binned_hit {bins x1 y1 x2 y2} {
   return 0
 }
 
-set marker_bins {}
 set zone_boxes {}
+set zone_bins {}
 set first_markers 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set text [read $report]
-close $report
-foreach {match x1 y1 x2 y2} [regexp -all -inline \
-    {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
-  set box [list [expr {round(($x1 - $release_halo) * $dbu)}] [expr {round(($y1 - $release_halo) * $dbu)}] \
-    [expr {round(($x2 + $release_halo) * $dbu)}] [expr {round(($y2 + $release_halo) * $dbu)}]]
-  foreach key [box_bins {*}$box] {
-    dict lappend marker_bins $key $box
+proc read_markers {file_name} {
+  set report [open $file_name]
+  set text [read $report]
+  close $report
+  set markers [regexp -all -inline \
+    {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text]
+  if {[llength $markers] != 6 * [regexp -all {violation type:} $text]} {
+    utl::error FLW 950 "eco_route: [regexp -all {violation type:} $text] markers in $file_name,\
+      [expr {[llength $markers] / 6}] read"
   }
-  lappend zone_boxes [list [expr {round(($x1 - $zone_halo) * $dbu)}] [expr {round(($y1 - $zone_halo) * $dbu)}] \
-    [expr {round(($x2 + $zone_halo) * $dbu)}] [expr {round(($y2 + $zone_halo) * $dbu)}]]
-  incr first_markers
+  return $markers
 }
-if {$first_markers != [regexp -all {violation type:} $text]} {
-  utl::error FLW 950 "eco_route: [regexp -all {violation type:} $text] markers in 5_route_drc.rpt, $first_markers boxes read"
+foreach {match sources x1 y1 x2 y2} [read_markers $::env(REPORTS_DIR)/5_route_drc.rpt] {
+  set box [list [expr {round(($x1 - $zone_halo) * $dbu)}] [expr {round(($y1 - $zone_halo) * $dbu)}] \
+    [expr {round(($x2 + $zone_halo) * $dbu)}] [expr {round(($y2 + $zone_halo) * $dbu)}]]
+  lappend zone_boxes $box
+  foreach key [box_bins {*}$box] {
+    dict lappend zone_bins $key $box
+  }
+  incr first_markers
 }
 
 # BUS PLAN AREAS
@@ -270,26 +273,40 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A second pass of the stage also routes every net named in the first pass's markers, which it reads
-# from 5_4_eco_route_nets.txt. The names are split on blanks, so that the escapes before brackets
-# stay as the database has them.
-set nets_file $::env(RESULTS_DIR)/5_4_eco_route_nets.txt
-if {[file exists $nets_file]} {
-  set file [open $nets_file]
-  set names [regexp -all -inline {\S+} [read $file]]
-  close $file
-  foreach name $names {
-    # The router's report escapes the dividers inside flat names.
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\/ /} $name]]
+# A second pass of the stage, started by flow/top.mk once 5_4_eco_route_nets.txt exists, also routes
+# the nets of the first pass's markers that lie outside the zone.
+if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt]} {
+  set names {}
+  set skipped 0
+  foreach {match sources x1 y1 x2 y2} [read_markers $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt] {
+    if {[binned_hit $zone_bins [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]} {
+      incr skipped
+      continue
     }
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      utl::error FLW 947 "eco_route: 5_4_eco_route_nets.txt names $name, which is no signal or clock net"
+    foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources] {
+      # The router's report escapes the dividers inside flat names.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\/ /} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 947 "eco_route: the first pass's markers name $name, which is no net"
+      }
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      dict set touched [$net getName] $net
+      lappend names [$net getName]
     }
-    dict set touched [$net getName] $net
   }
-  utl::info FLW 955 "eco_route: second pass, [llength $names] nets of the first pass's markers routed again"
+  utl::info FLW 955 "eco_route: second pass, [llength [lsort -unique $names]] nets of the first pass's markers\
+    routed again, $skipped markers in the zone left"
+  # The repair is the same in both passes, so with no new net the first pass's result stands.
+  if {![llength $names]} {
+    file copy -force $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+    file copy -force $::env(RESULTS_DIR)/5_4_eco_route_first.odb $::env(RESULTS_DIR)/5_4_eco_route.odb
+    utl::info FLW 958 "eco_route: no net outside the zone, the first pass's database kept"
+    exit
+  }
 }
 set destroyed 0
 dict for {name net} $touched {
@@ -352,55 +369,13 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-set changed_bins {}
-set halo [expr {$dbu / 2}]
-foreach inst $changed_insts {
-  set bbox [$inst getBBox]
-  set box [list [expr {[$bbox xMin] - $halo}] [expr {[$bbox yMin] - $halo}] [expr {[$bbox xMax] + $halo}] \
-    [expr {[$bbox yMax] + $halo}]]
-  foreach key [box_bins {*}$box] {
-    dict lappend changed_bins $key $box
-  }
-}
-proc beside_changed {net} {
-  foreach iterm [$net getITerms] {
-    set bbox [[$iterm getInst] getBBox]
-    if {[binned_hit $::changed_bins [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
-      return 1
-    }
-  }
-  return 0
-}
-if {$first_markers > 0} {
-  set routed_again 1
-}
-
 if {$routed_again} {
   set held_shapes 0
-  set released 0
-  set released_names {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set shapes [wire_shapes $wire]
-    if {$first_markers > 0} {
-      set near 0
-      foreach shape $shapes {
-        if {[lindex $shape 0] eq "via"} {
-          lassign [lrange $shape 2 3] x y
-          set near [binned_hit $marker_bins $x $y $x $y]
-        } else {
-          set near [binned_hit $marker_bins {*}[lrange $shape 2 5]]
-        }
-        if {$near} break
-      }
-      if {$near && ![beside_changed $net]} {
-        incr released
-        lappend released_names [$net getName]
-        continue
-      }
-    }
     set special_wire [odb::dbSWire_create $net ROUTED]
     # COREWIRE, since the router reads a NONE box as a wire extended by half its width
     foreach shape $shapes {
@@ -416,12 +391,11 @@ if {$routed_again} {
     lappend held [list $net $wire [join $shapes]]
     incr held_shapes [llength $shapes]
   }
-  utl::info FLW 944 "eco_route: [llength $held] nets held with $held_shapes shapes, $released nets within\
-    $release_halo um of the $first_markers markers of the first route left to the router"
+  utl::info FLW 944 "eco_route: [llength $held] nets held with $held_shapes shapes"
 }
 
 # DETAILED ROUTE
-# Only the touched nets and those beside the first route's markers are routed. A held wire over a new
+# Only the touched nets are routed. A held wire over a new
 # cell's pin leaves a marker that no iteration clears, and on run top-020's database each iteration
 # took about 7 minutes, so the router stops after 10 and the second pass takes such nets up. A pin
 # left without an access point beside a new cell (DRT-1231) stops the stage, since a second call in
@@ -472,7 +446,7 @@ write_db $::env(RESULTS_DIR)/5_4_eco_route.odb.tmp
 # session has given back its memory.
 set routed_file [open $::env(OBJECTS_DIR)/5_4_eco_routed_nets.txt w]
 if {$routed_again} {
-  puts $routed_file [join [concat [dict keys $touched] $released_names] \n]
+  puts $routed_file [join [dict keys $touched] \n]
 }
 close $routed_file
 set report [open $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt]
