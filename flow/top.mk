@@ -96,9 +96,11 @@ top-route: top-grt
 # 5_4_eco_route.spef). The metal-free ECO then swaps cells between threshold flavours on those final
 # wires, which changes no metal (5_5_eco.odb).
 #
-# A held wire over a new cell's pin leaves a marker that the routed ECO's router cannot clear. If the
-# stage ends with markers, a second pass makes the same repair from the same database and routes the
-# signal nets of those markers that lie outside the first route's markers' zone as well.
+# When the routed ECO holds the untouched wires, a held wire over a new cell's pin leaves a marker
+# that its router cannot clear. If the stage ends with markers, a second pass then makes the same
+# repair from the same database and routes the signal nets of those markers that lie outside the
+# first route's markers' zone as well. With every net left to the router, the second pass keeps the
+# first pass's result.
 top-eco: top-route
 	test -f $(TOP_RESULTS)/5_4_eco_before.spef || $(TOP_MAKE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract_top.tcl RUN_LOG_NAME_STEM=5_4_eco_extract

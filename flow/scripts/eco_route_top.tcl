@@ -273,8 +273,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# UNTOUCHED NETS
+# Held as special nets, the untouched wires kept their timing, but they left the repair's new long
+# nets no room where the rows are full. In run top-022's first pass the new nets of 40 to 76 um
+# across the band south of the track-store field came out at about four times their length (30 fF),
+# and setup read -382.4 ps, hold -83.8 ps, against -19.0 and +3.0 ps on their global routes. So the
+# router gets every net, as in run top-020's ECO, and starts from the routed wires. With every net
+# free, a second pass would repeat the first, so it keeps the first pass's result.
+set hold_untouched 0
+
 # A second pass of the stage, started by flow/top.mk once 5_4_eco_route_nets.txt exists, also routes
 # the nets of the first pass's markers that lie outside the zone.
+if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt] && !$hold_untouched} {
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_route_first.odb $::env(RESULTS_DIR)/5_4_eco_route.odb
+  utl::info FLW 975 "eco_route: every net routed in the first pass, its database kept"
+  exit
+}
 if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt]} {
   set names {}
   set skipped 0
@@ -369,7 +384,7 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-if {$routed_again} {
+if {$routed_again && $hold_untouched} {
   set held_shapes 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
@@ -395,12 +410,11 @@ if {$routed_again} {
 }
 
 # DETAILED ROUTE
-# Only the touched nets are routed. A held wire over a new
-# cell's pin leaves a marker that no iteration clears, and on run top-020's database each iteration
-# took about 7 minutes, so the router stops after 10 and the second pass takes such nets up. A pin
-# left without an access point beside a new cell (DRT-1231) stops the stage, since a second call in
-# the same session would route every net again.
-set end_iter 10
+# Run top-020's ECO, whose router took every net from the global-route guides, ended at 7 markers
+# after 15 iterations, with the first route's last markers cleared. Starting from the routed wires
+# needs fewer, so the router stops after 12. A pin left without an access point beside a new cell
+# (DRT-1231) stops the stage, since a second call in the same session would route every net again.
+set end_iter 12
 if {!$routed_again} {
   file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
 } elseif {[catch {
