@@ -96,6 +96,9 @@ top-route: top-grt
 # 5_4_eco_route.spef). The metal-free ECO then swaps cells between threshold flavours on those final
 # wires, which changes no metal (5_5_eco.odb).
 #
+# A stop on a pin without an access point (DRT-1231) starts the routed ECO again, up to four times in
+# all, with the nets of the pins named so far routed again as well.
+#
 # When the routed ECO holds the untouched wires, a held wire over a new cell's pin leaves a marker
 # that its router cannot clear. If the stage ends with markers, a second pass then makes the same
 # repair from the same database and routes the signal nets of those markers that lie outside the
@@ -104,8 +107,13 @@ top-route: top-grt
 top-eco: top-route
 	test -f $(TOP_RESULTS)/5_4_eco_before.spef || $(TOP_MAKE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract_top.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	test -f $(TOP_RESULTS)/5_4_eco_route.odb || $(TOP_MAKE) run \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_top.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	for attempt in 1 2 3 4; do \
+		test -f $(TOP_RESULTS)/5_4_eco_route.odb && break; \
+		$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_top.tcl RUN_LOG_NAME_STEM=5_4_eco_route && break; \
+		grep -o 'Pin [^ ]* does not have access point' $(TOP_WORK)/logs/asap7/schorl_trc/base/5_4_eco_route.log \
+			> $(TOP_RESULTS)/5_4_eco_route_access.new || exit 1; \
+		awk '{print $$2}' $(TOP_RESULTS)/5_4_eco_route_access.new >> $(TOP_RESULTS)/5_4_eco_route_access.txt; \
+	done
 	test -f $(TOP_RESULTS)/5_4_eco_route.odb
 	test -f $(TOP_REPORTS)/5_4_eco_check_drc.rpt || $(TOP_MAKE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check_top.tcl RUN_LOG_NAME_STEM=5_4_eco_check

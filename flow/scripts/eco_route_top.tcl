@@ -6,6 +6,22 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(TOP_SCRIPTS_DIR)/eco_names_top.tcl
 file delete -force $::env(REPORTS_DIR)/5_4_eco_check_drc.rpt
 
+# UNTOUCHED NETS
+# Held as special nets, the untouched wires kept their timing, but they left the repair's new long
+# nets no room where the rows are full. In run top-022's first pass the new nets of 40 to 76 um
+# across the band south of the track-store field came out at about four times their length (30 fF),
+# and setup read -382.4 ps, hold -83.8 ps, against -19.0 and +3.0 ps on their global routes. So the
+# router gets every net, as in run top-020's ECO, and starts from the routed wires. With every net
+# free, a second pass would repeat the first, so it keeps the first pass's result.
+set hold_untouched 0
+
+if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt] && !$hold_untouched} {
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_route_first.odb $::env(RESULTS_DIR)/5_4_eco_route.odb
+  utl::info FLW 975 "eco_route: every net routed in the first pass, its database kept"
+  exit
+}
+
 # ROUTED ECO
 # Setup misses at SS get larger cells or buffers, hold misses at FF delay buffers, and pins over the
 # slew or capacitance limit larger drivers or buffers. The changes stay small and every cell that
@@ -273,23 +289,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# UNTOUCHED NETS
-# Held as special nets, the untouched wires kept their timing, but they left the repair's new long
-# nets no room where the rows are full. In run top-022's first pass the new nets of 40 to 76 um
-# across the band south of the track-store field came out at about four times their length (30 fF),
-# and setup read -382.4 ps, hold -83.8 ps, against -19.0 and +3.0 ps on their global routes. So the
-# router gets every net, as in run top-020's ECO, and starts from the routed wires. With every net
-# free, a second pass would repeat the first, so it keeps the first pass's result.
-set hold_untouched 0
-
 # A second pass of the stage, started by flow/top.mk once 5_4_eco_route_nets.txt exists, also routes
 # the nets of the first pass's markers that lie outside the zone.
-if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt] && !$hold_untouched} {
-  file copy -force $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
-  file copy -force $::env(RESULTS_DIR)/5_4_eco_route_first.odb $::env(RESULTS_DIR)/5_4_eco_route.odb
-  utl::info FLW 975 "eco_route: every net routed in the first pass, its database kept"
-  exit
-}
 if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt]} {
   set names {}
   set skipped 0
@@ -322,6 +323,30 @@ if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt]} {
     utl::info FLW 958 "eco_route: no net outside the zone, the first pass's database kept"
     exit
   }
+}
+# PINS WITHOUT ACCESS
+# The router can stop on an untouched pin that has no access point (DRT-1231, run top-022 on a flop's
+# D pin), and a second call in the same session would route every net from its guides. flow/top.mk
+# then lists the pins in 5_4_eco_route_access.txt and starts the stage again, and their nets lose
+# their wires too.
+set access_file $::env(RESULTS_DIR)/5_4_eco_route_access.txt
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  set pins [regexp -all -inline {\S+} [read $file]]
+  close $file
+  foreach pin_name $pins {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 903 "eco_route: 5_4_eco_route_access.txt names $pin_name, whose cell is not found"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 903 "eco_route: 5_4_eco_route_access.txt names $pin_name, which is no connected pin"
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+  utl::info FLW 904 "eco_route: nets of [llength $pins] pins without access point routed again"
 }
 set destroyed 0
 dict for {name net} $touched {
