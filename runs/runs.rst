@@ -367,3 +367,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 216
      - 9,713.8
+   * - top-021b
+     - schorl_trc
+     - 43ed509, on run 021's routed database (scratch)
+     - routed ECO with placement blockages around the first route's markers and nets within 3 um of them released: 339 markers after the first pass against 292, setup and slew as bad; its check of the routed areas ran on the top for the first time and found 297 faults between new and held wires; not taken
+     - -258.7 (ECO's extraction)
+     - not read
+     - -27.9 (ECO's extraction)
+     - 0
+     - 339
+     - not measured
