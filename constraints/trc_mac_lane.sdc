@@ -23,14 +23,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # OUTSIDE DRIVERS AND LOADS
-# Views for the top are written without drivers, because write_timing_model would count the driver into every arc.
+# Views for the top are written without drivers and loads, because write_timing_model would count the
+# driver into every arc, and the top adds its own wire and pin load to the output arcs (with the 4 fF
+# inside them, runs top-020 and top-021 read every output arc 11.8 ps late at SS).
 set inputs [get_ports {op_a[*] op_b[*] scan_en scan_in}]
 set outputs [get_ports {product[*] scan_out}]
 if {![info exists ::lane_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+  set_load 4 $outputs
 }
-set_load 4 $outputs
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
