@@ -207,8 +207,42 @@ foreach entry $links {
 }
 set first_flops [dict values $first_stages]
 
+# CHAIN TAILS
+# Each chain ends on its leaf whose flops come nearest the mean clock arrival of their clock, and the
+# tour visits that leaf last. The last flop drives scan_out, so sign-off holds it within 55.5 ps of the
+# mean like any port register, while the balance, which runs before this, kept the old tails' leaves as
+# built and not these. Left where the tour ended, the tails of chains 8 and 11 in run top-021 stood 53
+# and 55 ps after the mean at SS here, and 69 and 63 ps at sign-off.
+estimate_parasitics -placement
+
+proc flop_arrival {flop} {
+  set pin [get_pins [string map {\\ {}} "[$flop getName]/CLK"]]
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    return {}
+  }
+  list [get_name [lindex $clocks 0]] [sta::pin_property $pin arrival_max_rise]
+}
+
+proc average {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+set flop_arrivals {}
+set by_clock {}
+foreach entry $links {
+  foreach flop [lindex $entry 3] {
+    set found [flop_arrival $flop]
+    if {![llength $found]} continue
+    dict set flop_arrivals $flop $found
+    dict lappend by_clock {*}$found
+  }
+}
+set clock_means [dict map {clock values} $by_clock {average $values}]
+
 # NEW ORDER
 set lengths {}
+set tail_offsets {}
 set port_buffers 0
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach entry $links {
@@ -218,11 +252,31 @@ foreach entry $links {
     if {$flop in $first_flops} continue
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
+  set last_leaf ""
+  set last_offset inf
+  dict for {leaf members} $leaves {
+    set offsets {}
+    foreach flop $members {
+      if {![dict exists $flop_arrivals $flop]} continue
+      lassign [dict get $flop_arrivals $flop] clock arrival
+      lappend offsets [expr {$arrival - [dict get $clock_means $clock]}]
+    }
+    if {[llength $offsets] && abs([average $offsets]) < abs($last_offset)} {
+      set last_leaf $leaf
+      set last_offset [average $offsets]
+    }
+  }
+  lappend tail_offsets [format %+.1f $last_offset]
+
   set groups {}
   dict for {leaf members} $leaves {
+    if {$leaf eq $last_leaf} continue
     lappend groups [list $leaf {*}[centre $members]]
   }
   lassign [tour $groups $x $y] leaf_order x y
+  if {$last_leaf ne ""} {
+    lappend leaf_order $last_leaf
+  }
   set order {}
   foreach leaf $leaf_order {
     set items {}
@@ -330,4 +384,5 @@ while {$found} {
   }
   set remaining $kept
 }
+utl::info FLW 988 "scan_restitch_top: chain tails by chain, ps from their clock's mean arrival: $tail_offsets"
 utl::info FLW 983 "scan_restitch_top: $total flops reordered by clock leaf, [dict size $first_stages] first stages before their second, $port_buffers port buffers added, $removed buffers removed, flops/leaves by chain: $lengths"
