@@ -377,3 +377,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 339
      - not measured
+   * - top-021c
+     - schorl_trc
+     - f0f345c with spot padding, from run 021's global placement (scratch)
+     - legalizers pad the cells at the south mouth of channel 2 by two sites a side from detailed placement to global routing: the spot ends global routing at 69% cell area against 94%, setup within the scatter of single runs; taken
+     - -15.2 (global route, flow view)
+     - not read
+     - +5.0 (global route, flow view)
+     - 0
+     - not routed
+     - not measured
