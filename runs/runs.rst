@@ -387,3 +387,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - not routed
      - not measured
+   * - top-022
+     - schorl_trc
+     - 9e2c474, ECO stages at 16b083c, b36b392 and 0cc09cc
+     - make signoff from a fresh clone: held-wire ECO gave 169 markers and -382 ps; with every net left to its router the ECO ended at 0 markers and sign-off found routing, DRC and LVS clean for the first time; setup, hold and slew missed on the ECO's new nets, which its incremental global route led round the full band; top SIGNOFF FAIL, 23 passed
+     - -148.2 (sign-off, SS)
+     - -646.7
+     - -69.7 (sign-off, FF)
+     - 0
+     - 0
+     - 9,709.1

@@ -7,56 +7,57 @@ pack into 256-bit frames, and writes the Kalman-updated track back within 39 cyc
 stream of the neighbouring slice crosses the block in exactly two cycles. The block is built in
 ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed eight times.
 
-![floorplan of the routed top, run top-020, drawn by flow/scripts/floorplan_png.py: SRAMs, lanes, pass-through corridor and station fences, slice register channels](runs/top-020-floorplan.png)
+![floorplan of the routed top, run top-022, drawn by flow/scripts/floorplan_png.py: SRAMs, lanes, pass-through corridor and station fences, slice register channels](runs/top-022-floorplan.png)
 
 ## Targets and results
 
-Figures are from top run 020 (`runs/top-020.rst`): `make -k signoff` from a fresh clone and an empty
-build folder at commit 85492a6, with the ECO stages built again at 8578da9, whose inputs up to them
+Figures are from top run 022 (`runs/top-022.rst`): `make -k signoff` from a fresh clone and an empty
+build folder at commit 9e2c474, with the ECO stages built again at 0cc09cc, whose inputs up to them
 have the same content. A row that names another run comes from that run. `runs/runs.rst` lists every
-run. The later run 021 (`runs/top-021.rst`, ECO stages at a3097b6) met hold far better (-5.1 ps on
-one endpoint) but missed setup, slew and routing by more, so run 020 stays the reference here. Both
-runs are compared under Release 1.0, and `runs/signoff.csv` holds the figures that run 021 recorded.
+run, and `runs/signoff.csv` holds the figures that run 022 recorded. Run 022 is the first whose top
+layout is clean at sign-off (routing, DRC and LVS), but its timing is worse than run 020's, so both
+are given.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz | lane +92.5 ps, signed off; top -6.7 ps on 3 endpoints at sign-off (run 016: +5.2 ps) | lane sign-off, top-020 |
-| hold at FF | met | lane +14.9 ps; top -24.7 ps on 8 of 22,683 endpoints at sign-off (run 016: -0.5 ps on 1) | lane sign-off, top-020 |
-| throughput | at least 112 M clusters/s | 112.4 (bench `workload`; the final netlist passes every bench run) | top-020 sign-off |
-| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-020 sign-off |
-| pass-through | exactly 2 cycles, bit-exact | 2, in RTL and in the final netlist | top-020 sign-off |
-| SLVT share | at most 32% of cells | 0.34% of 98,809 cells over both final netlists (338 SLVT cells, all in the top) | `scripts/vt_share.py`, top-020 |
-| starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py`, top-020 |
-| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top 1.508% (VSS) and 1.460% (VDD), signed off | lane sign-off, top-020 |
-| cell count | about 50,000 in the statement of work, corrected to 80,187 at LANES = 8 (specification, Floorplan) | 80,187 synthesized (top 55,547 and 8 lanes of 3,080); 72,345 placed in the top after the tree and repair | top-020 |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (26 checks); top SIGNOFF FAIL with 23 checks passed, drc failed on the router's shorts, and routing, lvs, slack, clocks and electrical open on their pending rows | lane sign-off, top-020 |
+| core clock, setup at SS | 900 MHz | lane +92.5 ps, signed off; top -148.2 ps on 13 endpoints at sign-off (run 020: -6.7 ps on 3, run 016: +5.2 ps) | lane sign-off, top-022 |
+| hold at FF | met | lane +14.9 ps; top -69.7 ps on 17 of 22,683 endpoints at sign-off (run 021: -5.1 ps on 1) | lane sign-off, top-022 |
+| throughput | at least 112 M clusters/s | 112.4 (bench `workload`; the final netlist passes every bench run) | top-022 sign-off |
+| track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-022 sign-off |
+| pass-through | exactly 2 cycles, bit-exact | 2, in RTL and in the final netlist | top-022 sign-off |
+| SLVT share | at most 32% of cells | 0.26% of 95,564 cells over both final netlists (249 SLVT cells, all in the top) | `scripts/vt_share.py`, top-022 |
+| starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py`, top-022 |
+| static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top 1.504% (VSS) and 1.458% (VDD), signed off | lane sign-off, top-022 |
+| cell count | about 50,000 in the statement of work, corrected to 80,187 at LANES = 8 (specification, Floorplan) | 80,187 synthesized (top 55,547 and 8 lanes of 3,080); 69,100 placed in the top after the tree, repair and ECO | top-022 |
+| layout | clean | routing 0 violations, 0 shorts, 0 opens; DRC 0 markers; LVS clean | top-022 sign-off |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (26 checks); top SIGNOFF FAIL with 23 checks passed, routing, drc and lvs failed only on run 021's pending rows (since removed), and slack, clocks and electrical open | lane sign-off, top-022 |
 
 ## Release 1.0
 
-Release 1.0 has not been made. Runs 020 and 021 both take the top from RTL to sign-off, and the
-lane signs off, but the top does not. Run 021 was not a clean release run either: its make was
-restarted at three commits while the routed ECO was rewritten (`runs/top-021.rst`).
+Release 1.0 has not been made. Runs 020, 021 and 022 take the top from RTL to sign-off, and the lane
+signs off, but the top does not. None of them was a clean release run: each make was restarted at
+later commits while the routed ECO was rewritten (see their records).
 
-| sign-off item | run 020 | run 021 |
-|---|---|---|
-| setup at SS | -6.7 ps on 3 endpoints | -85.3 ps on 3 |
-| hold at FF | -24.7 ps on 8 endpoints | -5.1 ps on 1 |
-| slew over 320 ps, SS / TT / FF | 8 / 5 / 21 pins | 78 / 48 / 44 pins (worst 767 ps) |
-| capacitance | 1 pin over | none |
-| clock slew at TT | 118.9 ps on 6 pins | passes |
-| port registers over 55.5 ps, SS / TT / FF | 3 / 1 / 0 of 959 | 2 / 1 / 1 (worst 69.2 ps) |
-| routing markers, sign-off shorts | 7, 4 | 216, 70 |
-| IR drop VSS / VDD | 1.508% / 1.460% | 1.504% / 1.458% |
+| sign-off item | run 020 | run 021 | run 022 |
+|---|---|---|---|
+| setup at SS | -6.7 ps on 3 endpoints | -85.3 ps on 3 | -148.2 ps on 13 |
+| hold at FF | -24.7 ps on 8 endpoints | -5.1 ps on 1 | -69.7 ps on 17 |
+| slew over 320 ps, SS / TT / FF | 8 / 5 / 21 pins | 78 / 48 / 44 pins | 50 / 25 / 23 pins |
+| capacitance | 1 pin over | none | none |
+| clock slew at TT | 118.9 ps on 6 pins | passes | 156 ps on 2 pins |
+| port registers over 55.5 ps, SS / TT / FF | 3 / 1 / 0 of 959 | 2 / 1 / 1 | 1 / 1 / 1 (scan chain 8's tail) |
+| port buffers | pass | `scan_in[11]` unbuffered | pass |
+| routing markers, sign-off shorts | 7, 4 | 216, 70 | 0, 0 |
+| DRC, LVS | 4 markers, 3 shorts | 42 markers, 30 shorts | clean, clean |
+| IR drop VSS / VDD | 1.508% / 1.460% | 1.504% / 1.458% | 1.504% / 1.458% |
 
-Run 021 is the first with both clock changes (trials 019g and 019h): global routing ended at setup
--17.5 ps and hold +5.0 ps with 9,217 hold buffers (run 020: -41.7 ps, -15.6 ps and 12,873). Its routed
-ECO holds every wire it does not touch, which kept the repaired hold paths, but at the south mouth of
-channel 2, already full, its new cells could not be routed around the held wires, and 214 of its
-216 markers lie there. Its new wires also came out far longer than estimated (setup -265.5 ps and 87
-slew pins in its own extraction, against -49.4 ps and 3 before routing). In run 020 the ECO's router
-had taken every net again, which cleared that spot but moved every repaired hold path. The release
-waits for a run in which that spot is relieved at placement. The hand-off views are built by `make
-signoff`, read back in `runs/views-020.rst`, and pass the same read-back on run 021.
+In run 022 the routed ECO's router was given every net, starting from the routed wires, and it
+cleared the first route's 78 markers at the south mouth of channel 2 and its own in 8 iterations (18
+minutes). The timing misses all come from the ECO's new nets: its incremental global route led the
+repair's buffers and far-sink clock buffers round the full band south of the track-store field, at
+four to six times their span (a 40.4 um net routed 206.5 um), and the same happened with held wires,
+so the holding was not the cause. The release waits for an ECO whose new nets stay near their span.
+The hand-off views are built by `make signoff` and read back in `runs/views-020.rst`.
 
 ## RTL freeze
 
@@ -85,60 +86,54 @@ needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-The design is **not signed off**. Figures in this section are from top run 021 (`runs/top-021.rst`),
+The design is **not signed off**. Figures in this section are from top run 022 (`runs/top-022.rst`),
 unless a line names another run. Closed:
 
 - The lane `trc_mac_lane` gives SIGNOFF PASS on 26 checks, rebuilt from an empty build folder in
-  runs 020 and 021, with its figures in `runs/signoff.csv`.
+  runs 020 to 022, with its figures in `runs/signoff.csv`.
 - `make -k signoff` runs from an empty build folder to both GDS files, both sign-offs, the own
-  checks and the top's hand-off views. Detailed routing stops after 15 iterations and each pass of
-  the routed ECO after 10, so that a run ends within a working day (run 020: about 4.5 hours of work).
+  checks and the top's hand-off views. Detailed routing stops after 15 iterations and the routed ECO
+  after 12, so that a run ends within a working day (run 022: about 3 hours of work, restarts aside).
+- The top's layout is clean at sign-off: 0 routing violations, shorts and opens over 70,566 signal
+  nets, 0 DRC markers on the deck's 258 rules, and LVS clean (run 022, first since the top was
+  routed). The routed ECO's router now takes every net from the routed wires, which cleared the
+  south mouth of channel 2, where runs 016 to 021 all stalled.
 - The top's function checks pass: design, all bench runs against the reference model, coverage and
   mutants, in CI (`signoff run --only lock,design,bench,mutants,coverage`).
 - Sign-off of the top passes 23 checks, among them structure, crossings, power, gatesim, equiv,
-  rtl, bench, macros, grid, ir, corners and goals.
+  rtl, bench, macros, grid, ir, corners and goals. Port buffers pass again: the scan restitch buffers
+  a chain head that hangs on its `scan_in` port (8 in run 022).
 - IR drop of the top: 1.504% on VSS and 1.458% on VDD against 2.5%, with the M7 pairs every 25.2 um
   beside the corridor, 0.416 um M6 straps and M8 every 25.2 um asked of the chip (integration notes).
-- Own checks that pass on run 021: SLVT share 0.27%, scan shift through all 17 chains of the top
+- Own checks that pass on run 022: SLVT share 0.26%, scan shift through all 17 chains of the top
   (11,529 flops) and the lane's chain, four-state reset (gate netlist and RTL), starting utilization
   51.99%, and the IR split (sum 1.82% on VSS and 1.64% on VDD against 3%). The floorplan and scan
   rules pass in `make test`. Each own check was seen to fail on a bad input (see below).
 - The bench runs each reset at exactly its minimum (`rst_n` 60 ns, `presetn` 70 ns) alone and
   together, swept through every `clk` cycle of a `pclk` cycle, with an access in the first cycle
   after each, and has a run for every row of the interface document's table of meeting requests.
-- Every register and pin-side cell of the bus plan stands in its planned area (runs 020 and 021),
+- Every register and pin-side cell of the bus plan stands in its planned area (runs 020 to 022),
   where run 016 had 26 read slice, 3 write and 61 output registers outside.
 
 Open (each a row in `signoff/pending`):
 
-- Routing, lvs and drc: the routed ECO of run 021 ends with 216 markers, 214 of them at the south
-  mouth of channel 2 (x 103.7 to 114.9 um, y 50.3 to 64.3 um), under the M7 pair west of the corridor,
-  where runs 016, 017, 019 and 020 stalled too. Sign-off's own check reads 446 faults, 238 of them
-  there, and 70 shorts (none to supply), and lvs 30 shorts. The faults elsewhere and the deck's 6
-  spacing rules were not traced. A quarter of them name a net that the ECO created, and the likely
-  cause is new wires meeting held ones, which the router does not check against each other (the
-  flow's check of those areas ran out of memory and was dropped). The spot holds `u_prop` selection logic at about 94% cell area
-  and three times the die's median pin density (`runs/top-019.rst`). A density cap over it cleared
-  M3 but not M2 and M4, and cost setup (`runs/top-019f.rst`, `runs/top-019h.rst`). The first route
-  left 68 markers there, and the ECO's new cells for its nets could not be routed around the held
-  wires. Run 020, whose ECO routed every net again, ended with 7 markers.
-- Setup: -85.3 ps at SS on 3 endpoints in run 021 (run 020: -6.7 ps), on `u_prop` chain paths. The
-  first route read -83.8 ps on the same chain, the ECO's extraction -265.5 ps after routing its new
-  nets, and the threshold swaps brought it back to -85.3 ps. Hold: -5.1 ps at FF on one scan path in func and shift
-  (run 020: -24.7 ps on 8), because the ECO now keeps every wire it does not touch.
-- Electrical: 78 pins over the 320 ps slew limit at SS (worst 767 ps), 48 at TT and 44 at FF, on the
-  ECO's long new wires at that spot (run 020: 8, 5 and 21). Port `scan_in[11]` meets a scan flop's SI
-  pin with no buffer (run 020 had a hold buffer there). The global-route setup repair removed one
-  buffer in this run, and that it was this one is not confirmed.
-- Clocks: port skew, where 2 of 959 port registers are more than 55.5 ps from the mean at SS (worst
-  `u_prop/g_field[3].take_q`, 69.2 ps), 1 at TT and 1 at FF (run 020: 3, 1 and 0). The clock slew at
-  TT passes, since the ECO buffers far clock sinks (run 020: 118.9 ps on 6 pins).
-- The bus plan, revised after run 020 and reviewed with worked cases, fails 6 rules on run 021, all
-  on layers. The crossing has 45.6% of its wire outside macro bodies and stops on M7 against 90%
-  planned, with 1,485.8 um of M5 and 188.9 um of M6 there, 0.3 um of pin-side wire lies more than two
-  rows outside its area, and the state read and write buses have 1,649.2 um and 5,054.8 um on M7
-  (`doc/bus_plan.rst`). The review found these to be layout faults. Global routing has no layer
-  range for one net, and the flow does not yet steer these buses.
+- Setup: -148.2 ps at SS on 13 endpoints, hold: -69.7 ps at FF on 17 (func and shift), slew: 50, 25
+  and 23 pins over 320 ps at SS, TT and FF (worst 588.7 ps), and clock slew at TT: 156 ps on 2 pins.
+  All come from the routed ECO's new nets, whose incremental global route led them round the full
+  band south of the track-store field at four to six times their span (`u_prop/net20722`: pins
+  40.4 um apart, 206.5 um of wire). The first route read setup -60.6 ps and hold -11.6 ps, and the
+  repair estimated -19.0 and +3.0 ps on straight wires. Holding the untouched wires gave the same
+  timing, so it is the global route of the new nets that must change.
+- Clocks: port skew, where `u_prop/g_field[3].take_q`, the tail of scan chain 8, stands 71.0 ps after
+  the mean at SS (65.1 to 67.0 ps at TT and FF, one of 959 port registers). Main now ends each chain
+  on its leaf nearest the mean (924be54), which put every tail within 7.5 ps of it at the tree on run
+  021's placement. No routed run has had it yet.
+- Flat timing fails on the same misses as the sign-off.
+- The bus plan, revised after run 020 and reviewed with worked cases, fails 5 rules on run 022, all
+  on layers. The crossing has 47.1% of its wire outside macro bodies and stops on M7 against 90%
+  planned, with 1,498.9 um of M5 and 250.4 um of M6 there, and the state read and write buses have
+  1,606.1 um and 4,487.0 um on M7 (`doc/bus_plan.rst`). The review found these to be layout faults.
+  Global routing has no layer range for one net, and the flow does not yet steer these buses.
 - Mutants: 28 of 30 and 19 of 20 caught, in top run 001 and again in the draw on the RTL of
   85c05f1. The three survivors of that draw stay survivors in `signoff`, whose own proof of each
   runs out of time. We found no input under which any of them reaches a port, and `scripts/prove_mutants.py` checks them as far as follows:
@@ -152,42 +147,31 @@ Open (each a row in `signoff/pending`):
     every cycle in which row 3 holds a valid cluster. That the values of an empty slot never reach a
     port is our reading of the schedule (products stay in their slot's chains, every write field is
     reloaded each grid period, and the write needs the valid bit), not a proof.
-- Hold buffers: 7,944 after the tree and 9,217 after global routing in run 021 (run 020: 9,712 and
-  12,873), counted by `flow/scripts/hold_buffers_top.tcl`, and 447 more in the routed ECO. The
-  repair's own RSZ-0032 lines undercount, because the count restarts whenever the repair backs a
-  buffer out.
+- Hold buffers: 7,942 after the tree and 8,950 after global routing in run 022 (run 021: 7,944 and
+  9,217), counted by `flow/scripts/hold_buffers_top.tcl`. The repair's own RSZ-0032 lines
+  undercount, because the count restarts whenever the repair backs a buffer out.
 - In the Liberty views, hold at the outputs reads optimistic by the spread between the earliest and
   latest clock-to-output path (up to 30.9 ps at SS), because the model keeps one arrival per edge.
   The top's views otherwise match its routed block (`runs/views-020.rst`).
-- The lane's views give every output arc 11.8 ps late at SS and 5.6 ps at FF, because the lane's SDC
-  sets its 4 fF output loads outside its views switch, so `make check-views` fails on the lane. The
-  top was signed off with these views. The fix rebuilds both levels and was not made.
+- The lane's views give every output arc 11.8 ps late at SS and 5.6 ps at FF in runs 020 to 022,
+  because the lane's SDC set its 4 fF output loads outside its views switch, so `make check-views`
+  fails on the lane. The top was signed off with these views. The SDC is fixed on main (d70b8a9),
+  which rebuilds both levels, and no run has had the fix yet.
 - APB, `pclk`, `presetn` and scan pins sit on the south edge on M5. In a north-south stack of
   abutted slices only the southernmost slice's pins can be reached (integration notes, found from
   the pin map, not tried at chip level).
 
-Changes on main since run 020, all in run 021:
+Changes on main since run 022, not yet in a routed run:
 
-- Clock balance fix (trial 019g, `runs/top-019g.rst`) and station 1 clocked ahead of the register
-  mean (trial 019h, `runs/top-019h.rst`), now run together. Lanes land within 12 ps of their aim,
-  setup and hold at the end of global routing are -17.5 and +5.0 ps, and the hold buffers fall from
-  12,873 to 9,217 (842 on chains from the `pt_in` ports after the tree, against 1,158).
-- The ECOs run in the other order: the routed ECO first, then the threshold swaps on its extracted
-  wires (`runs/top-020b.rst`).
-- The routed ECO holds every wire that it does not touch (special nets for the router, wires
-  restored and compared after it), repairs setup by sizing and buffering, buffers far clock sinks
-  (`flow/scripts/eco_clock_top.tcl`), and repairs slew and capacitance with the flow's 20% margins.
-  A second pass routes the nets named in the first pass's markers. On the lane this changes no
-  untouched wire, where run 020's ECO gave new wires to 43,312 nets of the top it had not touched.
-- The bus plan is revised after run 020 and reviewed with worked cases (specification, Floorplan;
-  design review, Bus plan revision after top run 020). On run 020 the revised check fails 5 rules
-  instead of 7.
+- The scan restitch ends each chain on its leaf nearest the clock's mean arrival (924be54).
+- The legalizers pad the cells at the south mouth of channel 2 by two sites a side from detailed
+  placement to the global-route repair (trial top-021c, `runs/top-021c.rst`): the spot ends global
+  routing at 69% cell area against 94%, with setup within the scatter of single runs.
+- The lane's views are written without its 4 fF output loads (d70b8a9).
 
-Next, in this order: relieve the south mouth of channel 2 at placement and keep the routed ECO's new
-cells out of it, keep the port buffers out of the global-route setup repair's reach, and then a full run from a fresh
-clone as the release candidate. The check of the routed ECO's areas, which ran out of memory beside
-the ECO's session in run 021, now runs as a stage of its own after each pass
-(`flow/scripts/eco_check_top.tcl`, 12.7 GB on run 020's database). It has run on the lane only.
+Next, in this order: give the routed ECO's new nets global routes near their span, or keep its
+repair from making long new nets in the full band, judged on run 022's routed database; then a full
+run from a fresh clone with all of the above as the release candidate.
 
 ## Building and testing
 
@@ -205,18 +189,18 @@ empty build folder it took 12.4 minutes through `.ci/run` with an empty HOME on 
 commit 72293ec (15 cores, shared with one sign-off run), 14.0 minutes at 796278c and 15.9 minutes at
 914864f.
 
-`make -k signoff` from an empty build folder (run 021, 10 threads a stage) took 45 minutes to global
-routing and 79 minutes of detailed routing. The routed ECO takes about 40 minutes a pass with its
-extraction, and ran two passes in that run (at two commits, see its record), the threshold swaps
-5 minutes, the GDS 4, and sign-off of the top 21 minutes, then the own checks and views. Detailed
-routing and each pass of the routed ECO need about 30 GB at that thread count, so nothing else
-of that size can run beside them.
+`make -k signoff` from an empty build folder (run 022, 10 threads a stage) took 31 minutes to global
+routing and 65 minutes of detailed routing. The routed ECO took 3 minutes of extraction, about 12
+minutes of repair and 18 of routing, then 5 minutes for its check of the routed areas, and the
+threshold swaps, GDS and final report about 10; sign-off of the top took 16 minutes, then the own
+checks and views. Detailed routing and the routed ECO need about 29 GB at that thread count, so
+nothing else of that size can run beside them.
 
 | target | what it builds or runs |
 |---|---|
 | `make lane-views` | the lane from RTL to GDS, its LEF and a Liberty view for each corner, in `build/lane/` |
 | `make top-place` | the top through synthesis, the generated floorplan and placement repair, in `build/top/` |
-| `make top-eco` | the ECOs on the routed top: extraction, then the routed ECO (setup, hold, slew and far clock sinks; its router routes only the changed nets and holds every other wire, with a second pass for nets left in markers, into `5_4_eco_route.odb`), then threshold-flavour swaps on its extracted wires, which change no metal (`5_5_eco.odb`) |
+| `make top-eco` | the ECOs on the routed top: extraction, then the routed ECO (setup, hold, slew and far clock sinks, with no new cell near the first route's markers; its router takes every net from the routed wires and starts again on a pin without access point, into `5_4_eco_route.odb`), a check of the routed areas, then threshold-flavour swaps on its extracted wires, which change no metal (`5_5_eco.odb`) |
 | `make top-final` | the top through clock tree, routing, the ECO and GDS |
 | `make -k signoff` | every level to GDS, `signoff` on each, the project's own checks and the top's hand-off views; add `SIGNOFF_RECORD=--record TOP_RUN=top-NNN` to write the figures to `runs/signoff.csv` and name the run in `doc/bus_plan.rst`, and `TOP_CORES=N` to set the top's threads a stage (8 unless set) |
 | `make views` | the top's hand-off views in `build/views/top/`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode (read back in `runs/views-020.rst`) |
