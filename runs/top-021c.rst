@@ -45,3 +45,10 @@ for the sparse rows south of it. Port registers were measured with placement par
 Taken into the flow with two sites (``SPOT_PAD_WINDOW`` and ``SPOT_PAD_SITES`` in
 ``flow/top/config.mk``). Not known: whether the markers clear in detailed routing, which needs a full
 run. Each trial ran once, and the north mouth was not looked at.
+
+The flow first took the padding from the placement stage's own legalization on. A rehearsal of CI
+(``make test``) at d7eb0cd, whose lane views differ, stopped there: the placement improver that
+follows the legalization ignores instance padding and left 3 padding violations, which fail the
+stage's check (DPL-0033). The padding now starts at the legalization after the placement repair.
+The trials padded at placement too, where the window was only half full and the padding changed
+little (58% cell area in the spot at placement in P2, 59.6% in B0).
