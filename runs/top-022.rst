@@ -45,7 +45,9 @@ Verdicts::
 Routing, drc and lvs failed only on the pending rows of run 021, each with "nothing fails under the
 pending row: remove the row". Sign-off's routing check reads 0 violations, 0 shorts and 0 opens over
 70,566 signal nets, the DRC deck 0 markers on its 258 rules, and lvs 0 shorts and 0 opens. The rows
-are gone, and the rows of slack, clocks and electrical carry this run's figures.
+are gone, and the rows of slack, clocks and electrical carry this run's figures. With the new rows,
+``signoff run --only routing,lvs,drc,slack,clocks,electrical`` on this run's build gave routing, lvs
+and drc PASS and slack, clocks and electrical OPEN (22:20 to 22:36).
 
 Clock tree and global routing
 -----------------------------

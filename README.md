@@ -164,9 +164,11 @@ Open (each a row in `signoff/pending`):
 Changes on main since run 022, not yet in a routed run:
 
 - The scan restitch ends each chain on its leaf nearest the clock's mean arrival (924be54).
-- The legalizers pad the cells at the south mouth of channel 2 by two sites a side from detailed
-  placement to the global-route repair (trial top-021c, `runs/top-021c.rst`): the spot ends global
-  routing at 69% cell area against 94%, with setup within the scatter of single runs.
+- The legalizers pad the cells at the south mouth of channel 2 by two sites a side from the
+  placement repair to the global-route repair (trial top-021c, `runs/top-021c.rst`): the spot ends
+  global routing at 69% cell area against 94%, with setup within the scatter of single runs. The
+  placement stage's own legalization is left out, because the placement improver that follows it
+  broke the padding on a CI rehearsal (99fdacb).
 - The lane's views are written without its 4 fF output loads (d70b8a9).
 
 Next, in this order: give the routed ECO's new nets global routes near their span, or keep its
