@@ -74,10 +74,14 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Fill cells leave no free site, so they go first. The global router keeps every routed net's guide
-# and routes only the nets that change (incremental mode). Its layer settings are the flow's.
+# and routes only the nets that change (incremental mode). With the flow's layer adjustment of 0.10
+# it found the band south of the track-store field full and led the repair's new nets round it,
+# down to the die's south edge (run top-022: guides of a net whose pins lie at y 62.3 um reached
+# y 2.3 um, and 40 um of span became 206 um of wire). The ECO's router takes every net and clears
+# local overflow itself, so the global router gets the whole capacity and may leave overflow.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 global_route -start_incremental
 
 # The flow's stages each set the cells that repair may not use, and a session of its own must too. A
@@ -369,7 +373,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 973 "eco_route: $changed cells new, resized or moved; [dict size $touched] nets touched,\
   $destroyed wires destroyed, $stripped nets without wires after repair"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 report_state "after repair, global-route parasitics on changed nets"
 set routed_again [expr {[dict size $touched] > 0}]
 
