@@ -397,3 +397,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 0
      - 9,709.1
+   * - top-022b
+     - schorl_trc
+     - 0cc09cc with the ECO's global route at layer adjustment 0 and -allow_congestion (= 6a4cd67), on run 022's routed database (scratch)
+     - the ECO's new nets no longer go round the full band: setup met at sign-off (+6.6 ps), hold -13.7 ps on 6, 4 slew pins, 1 routing marker, DRC and LVS clean; taken
+     - +6.6 (sign-off, SS)
+     - 0
+     - -13.7 (sign-off, FF)
+     - 0
+     - 1
+     - 9,709.1

@@ -56,7 +56,11 @@ cleared the first route's 78 markers at the south mouth of channel 2 and its own
 minutes). The timing misses all come from the ECO's new nets: its incremental global route led the
 repair's buffers and far-sink clock buffers round the full band south of the track-store field, at
 four to six times their span (a 40.4 um net routed 206.5 um), and the same happened with held wires,
-so the holding was not the cause. The release waits for an ECO whose new nets stay near their span.
+so the holding was not the cause. With the ECO's global route given the whole capacity (6a4cd67,
+trial top-022b on run 022's routed database) setup is met at sign-off (+6.6 ps), hold misses by
+13.7 ps on 6 endpoints at FF, 4 pins exceed the slew limit (worst 398.5 ps), one M2 spacing marker
+remains at an SRAM pin, and DRC and LVS stay clean. The release waits for a full run with every
+change on main since run 022.
 The hand-off views are built by `make signoff` and read back in `runs/views-020.rst`.
 
 ## RTL freeze
@@ -170,10 +174,16 @@ Changes on main since run 022, not yet in a routed run:
   placement stage's own legalization is left out, because the placement improver that follows it
   broke the padding on a CI rehearsal (99fdacb).
 - The lane's views are written without its 4 fF output loads (d70b8a9).
+- The routed ECO's incremental global route gets the whole capacity (layer adjustment 0) and may
+  leave overflow to the ECO's router (6a4cd67). On a copy of run 022's build (trial top-022b,
+  `runs/top-022b.rst`) the ECO's extraction read setup -91.7 ps, hold -27.5 ps and 9 slew pins
+  against -373.7 ps, -83.4 ps and 69, with 1 marker, and the threshold swaps then gave setup
+  +5.8 ps and hold -13.7 ps in their own view. Sign-off of the trial met setup (+6.6 ps), passed
+  clock slew, and left hold -13.7 ps on 6 endpoints, 4 slew pins and one routing marker.
 
-Next, in this order: give the routed ECO's new nets global routes near their span, or keep its
-repair from making long new nets in the full band, judged on run 022's routed database; then a full
-run from a fresh clone with all of the above as the release candidate.
+Next: a full run from a fresh clone with all of the above, judged as the release candidate. The
+hold that the threshold swaps leave (-13.7 ps in trial top-022b) may need a hold margin in the
+routed ECO's repair above its 3 ps.
 
 ## Building and testing
 
@@ -187,9 +197,10 @@ to its views and the top through placement repair, runs `signoff run --early` on
 databases, holds the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`), and
 compares the generated IR sources with `signoff/schorl_trc.power.toml`. `.ci/run` calls it as
 `make -j3 --output-sync=target test`, so the function checks run beside the lane's flow. From an
-empty build folder it took 12.4 minutes through `.ci/run` with an empty HOME on a fresh clone at
-commit 72293ec (15 cores, shared with one sign-off run), 14.0 minutes at 796278c and 15.9 minutes at
-914864f.
+empty build folder it took 16.8 minutes through `.ci/run` with an empty HOME on a fresh clone at
+commit 99fdacb (15 cores, shared with a 10-thread routed ECO), and 12.4 minutes at 72293ec beside one
+sign-off run. A rehearsal at d7eb0cd failed in the top's placement on the padding of the south mouth,
+which 99fdacb mended.
 
 `make -k signoff` from an empty build folder (run 022, 10 threads a stage) took 31 minutes to global
 routing and 65 minutes of detailed routing. The routed ECO took 3 minutes of extraction, about 12
