@@ -152,11 +152,11 @@ final database.
 Next
 ----
 
-The layout is clean once the ECO's router may move every wire. What remains comes from the repair's
-new nets, which its incremental global route leads round the full band. The next step is to give the
-ECO's new nets routes near their span, or to keep the repair from making long new nets there, and to
-judge it on this run's routed database before the next full run, which will also carry the chain
-tails, the padding of the south mouth (trial top-021c) and the lane's views without their loads.
+The layout is clean once the ECO's router may move every wire. What remained came from the repair's
+new nets, which the ECO's incremental global route led round the full band. Trial top-022b
+(``runs/top-022b.rst``) gave that global route the whole capacity on this run's routed database and
+met setup at sign-off. The next full run carries that change, the chain tails, the padding of the
+south mouth (trial top-021c) and the lane's views without their loads.
 
 Not checked
 -----------
