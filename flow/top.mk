@@ -30,7 +30,7 @@ TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_c
 	flow/scripts/scan_restitch_top.tcl
 TOP_GRT_INPUTS = flow/scripts/pre_grt_top.tcl
 TOP_FINISH_INPUTS = flow/top/finish.mk $(LANE_VIEWS)/trc_mac_lane.gds
-TOP_ECO_INPUTS = flow/scripts/eco_names_top.tcl flow/scripts/eco_extract_top.tcl flow/scripts/eco_vt_top.tcl \
+TOP_ECO_INPUTS = flow/top.mk flow/scripts/eco_names_top.tcl flow/scripts/eco_extract_top.tcl flow/scripts/eco_vt_top.tcl \
 	flow/scripts/eco_route_top.tcl flow/scripts/eco_check_top.tcl flow/scripts/eco_clock_top.tcl
 
 top-inputs: lane-views
@@ -91,41 +91,32 @@ top-route: top-grt
 	$(TOP_MAKE) route
 
 # The ECO extracts the routed database in a session of its own. With those parasitics the routed ECO
-# adds hold buffers and sizes drivers up where misses remain, and its router routes only the nets of
-# the changed cells, while every other net keeps its wires (5_4_eco_route.odb, extracted into
-# 5_4_eco_route.spef). The metal-free ECO then swaps cells between threshold flavours on those final
-# wires, which changes no metal (5_5_eco.odb).
+# adds hold buffers and sizes drivers up where misses remain, and its router routes the nets of the
+# changed cells from the routed wires (5_4_eco_route_first.odb, extracted into
+# 5_4_eco_route_first.spef). A second round repairs again on those parasitics (5_4_eco_route.odb and
+# .spef). The metal-free ECO then swaps cells between threshold flavours on the final wires, which
+# changes no metal (5_5_eco.odb).
 #
-# A stop on a pin without an access point (DRT-1231) starts the routed ECO again, up to four times in
-# all, with the nets of the pins named so far routed again as well.
-#
-# When the routed ECO holds the untouched wires, a held wire over a new cell's pin leaves a marker
-# that its router cannot clear. If the stage ends with markers, a second pass then makes the same
-# repair from the same database and routes the signal nets of those markers that lie outside the
-# first route's markers' zone as well. With every net left to the router, the second pass keeps the
-# first pass's result.
+# A stop on a pin without an access point (DRT-1231) starts the round again, up to four times in all,
+# with the nets of the pins named so far routed again as well.
 top-eco: top-route
 	test -f $(TOP_RESULTS)/5_4_eco_before.spef || $(TOP_MAKE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract_top.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	for attempt in 1 2 3 4; do \
-		test -f $(TOP_RESULTS)/5_4_eco_route.odb && break; \
-		$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_top.tcl RUN_LOG_NAME_STEM=5_4_eco_route && break; \
-		grep -o 'Pin [^ ]* does not have access point' $(TOP_WORK)/logs/asap7/schorl_trc/base/5_4_eco_route.log \
-			> $(TOP_RESULTS)/5_4_eco_route_access.new || exit 1; \
-		awk '{print $$2}' $(TOP_RESULTS)/5_4_eco_route_access.new >> $(TOP_RESULTS)/5_4_eco_route_access.txt; \
+	for round in first second; do \
+		stem=5_4_eco_route_$$round; \
+		test $$round = second && stem=5_4_eco_route; \
+		for attempt in 1 2 3 4; do \
+			test -f $(TOP_RESULTS)/$$stem.odb && break; \
+			$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_top.tcl RUN_LOG_NAME_STEM=$$stem \
+				ECO_ROUND=$$round && break; \
+			grep -o 'Pin [^ ]* does not have access point' $(TOP_WORK)/logs/asap7/schorl_trc/base/$$stem.log \
+				> $(TOP_RESULTS)/$${stem}_access.new || exit 1; \
+			awk '{print $$2}' $(TOP_RESULTS)/$${stem}_access.new >> $(TOP_RESULTS)/$${stem}_access.txt; \
+		done; \
+		test -f $(TOP_RESULTS)/$$stem.odb || exit 1; \
 	done
-	test -f $(TOP_RESULTS)/5_4_eco_route.odb
 	test -f $(TOP_REPORTS)/5_4_eco_check_drc.rpt || $(TOP_MAKE) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check_top.tcl RUN_LOG_NAME_STEM=5_4_eco_check
-	if grep -q 'violation type' $(TOP_REPORTS)/5_4_eco_route_drc.rpt && ! test -f $(TOP_RESULTS)/5_4_eco_route_nets.txt; then \
-		mv $(TOP_RESULTS)/5_4_eco_route.odb $(TOP_RESULTS)/5_4_eco_route_first.odb && \
-		cp $(TOP_REPORTS)/5_4_eco_route_drc.rpt $(TOP_REPORTS)/5_4_eco_route_first_drc.rpt && \
-		grep -o 'net:[^ ]*' $(TOP_REPORTS)/5_4_eco_route_first_drc.rpt | sed 's/^net://' | \
-			grep -v -x -e VDD -e VSS | sort -u > $(TOP_RESULTS)/5_4_eco_route_nets.txt && \
-		$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_top.tcl RUN_LOG_NAME_STEM=5_4_eco_route_second && \
-		$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check_top.tcl RUN_LOG_NAME_STEM=5_4_eco_check_second; \
-	fi
-	test -f $(TOP_RESULTS)/5_4_eco_route.odb
 	test -f $(TOP_RESULTS)/5_5_eco.odb || $(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_top.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco
 	test -f $(TOP_RESULTS)/5_5_eco.odb

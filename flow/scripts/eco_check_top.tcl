@@ -8,11 +8,11 @@ set_thread_count $::env(NUM_CORES)
 # router then misses some rules between those and the new wires (on the lane a corner spacing on M4
 # between a held via and a new one). The router's own checker, run here on the written database,
 # sees every net as it is. Its markers that name a routed net are added to the routed ECO's report,
-# where the second pass of the routed ECO finds them. On run top-020's database this session took
+# which the metal-free ECO counts. On run top-020's database this session took
 # 12.7 GB and 7.5 minutes for 51 areas. With the areas merged into 12 large boxes and the guides
 # kept, it took 32.7 GB.
 set routed {}
-set names [open $::env(OBJECTS_DIR)/5_4_eco_routed_nets.txt]
+set names [open $::env(OBJECTS_DIR)/5_4_eco_route_nets.txt]
 foreach name [split [string trim [read $names]] \n] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -1,5 +1,25 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# ROUNDS
+# The first round repairs on the first route's extracted wires. Its new nets are timed on their global
+# routes, which in trial top-022b read setup -19.0 ps and hold +3.0 ps, and -91.7 and -27.5 ps once
+# routed and extracted. So a second round repairs again on the first round's extracted wires, where
+# only its own few changes are estimated.
+set round $::env(ECO_ROUND)
+if {$round eq "first"} {
+  set start_db 5_3_fillcell.odb
+  set start_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+  set start_markers $::env(REPORTS_DIR)/5_route_drc.rpt
+  set stem 5_4_eco_route_first
+} elseif {$round eq "second"} {
+  set start_db 5_4_eco_route_first.odb
+  set start_spef $::env(RESULTS_DIR)/5_4_eco_route_first.spef
+  set start_markers $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt
+  set stem 5_4_eco_route
+} else {
+  utl::error FLW 989 "eco_route: ECO_ROUND is '$round', not first or second"
+}
+load_design $start_db 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,16 +31,8 @@ file delete -force $::env(REPORTS_DIR)/5_4_eco_check_drc.rpt
 # nets no room where the rows are full. In run top-022's first pass the new nets of 40 to 76 um
 # across the band south of the track-store field came out at about four times their length (30 fF),
 # and setup read -382.4 ps, hold -83.8 ps, against -19.0 and +3.0 ps on their global routes. So the
-# router gets every net, as in run top-020's ECO, and starts from the routed wires. With every net
-# free, a second pass would repeat the first, so it keeps the first pass's result.
+# router gets every net, as in run top-020's ECO, and starts from the routed wires.
 set hold_untouched 0
-
-if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt] && !$hold_untouched} {
-  file copy -force $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
-  file copy -force $::env(RESULTS_DIR)/5_4_eco_route_first.odb $::env(RESULTS_DIR)/5_4_eco_route.odb
-  utl::info FLW 975 "eco_route: every net routed in the first pass, its database kept"
-  exit
-}
 
 # ROUTED ECO
 # Setup misses at SS get larger cells or buffers, hold misses at FF delay buffers, and pins over the
@@ -35,10 +47,10 @@ if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt] && !$hold_untouched
 # +5.6 to -6.7 ps and hold from -3.8 to -24.7 ps. With no cell to change, the stage keeps the first
 # route's wires.
 #
-# The parasitics are those of the session that extracted the routed database with the final
-# report's rules (5_4_eco_before.spef).
+# The parasitics are extracted with the final report's rules, from the first route by a session of
+# its own (5_4_eco_before.spef) and from the first round by that round.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $start_spef
 }
 # The global-route estimate of a long data net read 15 to 27% under its extraction in run top-020,
 # where the stage repaired at 5% and left pins at up to 438 ps, so slew and capacitance take the
@@ -151,9 +163,7 @@ utl::info FLW 948 "eco_route: [llength $port_buffers] input ports buffered: $por
 # stayed there, and the detours read setup -265.5 ps. Releasing every net within 3 um of a marker
 # made it worse on the same database (339 markers after the first pass, setup -258.7 ps). So no new,
 # resized or moved cell may stand within zone_halo of a first-route marker (a hard placement blockage
-# while the cells are legalized), the nets there keep the first route's wires, and the second pass
-# routes again only nets of markers outside that zone. What the first route left in the zone stays
-# as it was.
+# while the cells are legalized). In the second round the zone lies around the first round's markers.
 set zone_halo 2.0 ;# um
 set bin_size [expr {5 * $dbu}]
 proc box_bins {x1 y1 x2 y2} {
@@ -193,7 +203,7 @@ proc read_markers {file_name} {
   }
   return $markers
 }
-foreach {match sources x1 y1 x2 y2} [read_markers $::env(REPORTS_DIR)/5_route_drc.rpt] {
+foreach {match sources x1 y1 x2 y2} [read_markers $start_markers] {
   set box [list [expr {round(($x1 - $zone_halo) * $dbu)}] [expr {round(($y1 - $zone_halo) * $dbu)}] \
     [expr {round(($x2 + $zone_halo) * $dbu)}] [expr {round(($y2 + $zone_halo) * $dbu)}]]
   lappend zone_boxes $box
@@ -293,47 +303,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# A second pass of the stage, started by flow/top.mk once 5_4_eco_route_nets.txt exists, also routes
-# the nets of the first pass's markers that lie outside the zone.
-if {[file exists $::env(RESULTS_DIR)/5_4_eco_route_nets.txt]} {
-  set names {}
-  set skipped 0
-  foreach {match sources x1 y1 x2 y2} [read_markers $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt] {
-    if {[binned_hit $zone_bins [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]} {
-      incr skipped
-      continue
-    }
-    foreach {net_match name} [regexp -all -inline {net:(\S+)} $sources] {
-      # The router's report escapes the dividers inside flat names.
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\/ /} $name]]
-      }
-      if {$net eq "NULL"} {
-        utl::error FLW 947 "eco_route: the first pass's markers name $name, which is no net"
-      }
-      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-      dict set touched [$net getName] $net
-      lappend names [$net getName]
-    }
-  }
-  utl::info FLW 955 "eco_route: second pass, [llength [lsort -unique $names]] nets of the first pass's markers\
-    routed again, $skipped markers in the zone left"
-  # The repair is the same in both passes, so with no new net the first pass's result stands.
-  if {![llength $names]} {
-    file copy -force $::env(REPORTS_DIR)/5_4_eco_route_first_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
-    file copy -force $::env(RESULTS_DIR)/5_4_eco_route_first.odb $::env(RESULTS_DIR)/5_4_eco_route.odb
-    utl::info FLW 958 "eco_route: no net outside the zone, the first pass's database kept"
-    exit
-  }
-}
 # PINS WITHOUT ACCESS
 # The router can stop on an untouched pin that has no access point (DRT-1231, run top-022 on a flop's
 # D pin), and a second call in the same session would route every net from its guides. flow/top.mk
-# then lists the pins in 5_4_eco_route_access.txt and starts the stage again, and their nets lose
+# then lists the pins in the round's access file and starts the round again, and their nets lose
 # their wires too.
-set access_file $::env(RESULTS_DIR)/5_4_eco_route_access.txt
+set access_file $::env(RESULTS_DIR)/${stem}_access.txt
 if {[file exists $access_file]} {
   set file [open $access_file]
   set pins [regexp -all -inline {\S+} [read $file]]
@@ -342,11 +317,11 @@ if {[file exists $access_file]} {
     set split [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
-      utl::error FLW 903 "eco_route: 5_4_eco_route_access.txt names $pin_name, whose cell is not found"
+      utl::error FLW 903 "eco_route: [file tail $access_file] names $pin_name, whose cell is not found"
     }
     set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 903 "eco_route: 5_4_eco_route_access.txt names $pin_name, which is no connected pin"
+      utl::error FLW 903 "eco_route: [file tail $access_file] names $pin_name, which is no connected pin"
     }
     dict set touched [[$iterm getNet] getName] [$iterm getNet]
   }
@@ -444,10 +419,11 @@ if {$routed_again && $hold_untouched} {
 # needs fewer, so the router stops after 12. A pin left without an access point beside a new cell
 # (DRT-1231) stops the stage, since a second call in the same session would route every net again.
 set end_iter 12
+set route_report $::env(REPORTS_DIR)/${stem}_drc.rpt
 if {!$routed_again} {
-  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt
+  file copy -force $start_markers $route_report
 } elseif {[catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt -droute_end_iter $end_iter \
+  detailed_route -output_drc $route_report -droute_end_iter $end_iter \
     -verbose 1 -drc_report_iter_step 5
 } message]} {
   utl::error FLW 974 "eco_route: detailed routing failed: $message"
@@ -479,20 +455,22 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-write_db $::env(RESULTS_DIR)/5_4_eco_route.odb.tmp
+write_db $::env(RESULTS_DIR)/${stem}.odb.tmp
 
 # MARKERS
-# A held wire over a new cell's pin leaves a marker that no iteration clears. The second pass of the
-# stage (flow/top.mk) routes every net named in this report as well. The router also misses some
-# rules between held and new wires (a corner spacing on M4 on the lane), so the stage after this one
-# checks the areas of the nets routed here in the written database (eco_check_top.tcl), after this
-# session has given back its memory.
-set routed_file [open $::env(OBJECTS_DIR)/5_4_eco_routed_nets.txt w]
-if {$routed_again} {
-  puts $routed_file [join [dict keys $touched] \n]
+# The router can miss rules between held and new wires (a corner spacing on M4 on the lane), so the
+# stage after the second round checks the areas of the nets that either round routed, in the written
+# database and after this session has given back its memory (eco_check_top.tcl).
+set routed_names [expr {$routed_again ? [dict keys $touched] : {}}]
+if {$round eq "second"} {
+  set first_file [open $::env(OBJECTS_DIR)/5_4_eco_route_first_nets.txt]
+  lappend routed_names {*}[split [string trim [read $first_file]] \n]
+  close $first_file
 }
+set routed_file [open $::env(OBJECTS_DIR)/${stem}_nets.txt w]
+puts $routed_file [join [lsort -unique $routed_names] \n]
 close $routed_file
-set report [open $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt]
+set report [open $route_report]
 set text [read $report]
 close $report
 utl::info FLW 968 "eco_route: [regexp -all {violation type:} $text] markers after detailed routing"
@@ -502,13 +480,13 @@ utl::info FLW 968 "eco_route: [regexp -all {violation type:} $text] markers afte
 # extraction drops the router's patches from the wires in memory.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_route.spef
+write_spef $::env(RESULTS_DIR)/${stem}.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${stem}.spef
 }
 report_state "after routing, extracted"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-file rename -force $::env(RESULTS_DIR)/5_4_eco_route.odb.tmp $::env(RESULTS_DIR)/5_4_eco_route.odb
+file rename -force $::env(RESULTS_DIR)/${stem}.odb.tmp $::env(RESULTS_DIR)/${stem}.odb
