@@ -407,3 +407,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 1
      - 9,709.1
+   * - top-022c
+     - schorl_trc
+     - 04cd591's second ECO round on trial top-022b's routed ECO (scratch)
+     - a second round of the routed ECO repairs on the first round's extracted wires: extracted setup -16.6 ps, hold -4.6 ps, 1 slew pin (first round -91.7, -27.5, 9); after the threshold swaps +5.3 / +5.0 ps in the flow's view; 1 marker kept; not signed off; taken
+     - +5.3 (flow view, after swaps)
+     - not read
+     - +5.0 (flow view, after swaps)
+     - 0
+     - 1
+     - not measured
