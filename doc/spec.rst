@@ -483,6 +483,14 @@ The state buses stay off M7 as before. Run 020 has 1,339.5 um of the read bus an
 write bus on M7, of which 1,057 um and 1,999 um lie over the field inside the ``pt_in`` span, where
 the flow leaves M7 open for the crossing.
 
+The flow leaves M7 open over one more place, the south mouth of channel 2 (x 105.2 to 115.8 um,
+from the lowest transport register's row up to the field), and M5 over the channel's part of the
+corridor from the lane tops to the field. Every routed run since top run 016 left its last markers
+at that mouth, where the band between the lanes and the field runs M2, M4 and M6 at about 90% and
+the two bands had taken M5 and M7 as well. On copies of the global routes of runs 022 and 024 this
+cut the gcells with four or more full layers at the mouth by about 39% (trial top-024b). State-bus
+wire that takes the opened M7 counts against the rule above, by at most about 190 um.
+
 .. list-table:: Layer rules before and after top run 020, with run 020's figures
    :header-rows: 1
 

@@ -417,3 +417,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 1
      - not measured
+   * - top-024b
+     - schorl_trc
+     - eae4848 with M5 and M7 kept over the south mouth of channel 2, global route only on copies of runs 022 and 024 (scratch)
+     - the flow's M5 and M7 bands leave the mouth without vertical room over a band whose M2, M4 and M6 run at about 90%; keeping both there cut the gcells with four or more full layers at the mouth from 162 to 99 (run 024) and 109 to 67 (run 022), with overflow 0; not routed in detail; taken
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not measured

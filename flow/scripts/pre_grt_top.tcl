@@ -42,6 +42,7 @@ set field_bottom $core_north
 set field_top $core_south
 set east_column $core_east
 set transport_bottom $core_north
+set lane_top $core_south
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set box [$inst getBBox]
@@ -51,6 +52,8 @@ foreach inst [$block getInsts] {
       set field_top [expr {max($field_top, double([$box yMax]) / $dbu)}]
     } elseif {[string match u_rans/* $name]} {
       set east_column [expr {min($east_column, double([$box xMin]) / $dbu)}]
+    } elseif {[string match u_array/* $name]} {
+      set lane_top [expr {max($lane_top, double([$box yMax]) / $dbu)}]
     }
   } elseif {[regexp {^u_track_store/(read_word|back_word_q)\[\d+\]\$} $name]} {
     set transport_bottom [expr {min($transport_bottom, double([$box yMin]) / $dbu)}]
@@ -63,12 +66,31 @@ lassign $floorplan_corridor corridor_west corridor_east
 set station1_bottom [lindex [dict get $floorplan_fences station1] 1]
 set station2_top [lindex [dict get $floorplan_fences station2] 3]
 
+# SOUTH MOUTH OF CHANNEL 2
+# Channel 2 reaches into the corridor, and its south mouth opens onto the rows between the lanes and the
+# field, whose east-west layers run above 90% of capacity. Taking M5 and M7 there as well left the mouth
+# short on every layer at once, and every routed run since top-016 kept its last markers in it. M5 stays
+# over the channel's part of the corridor from the lane tops to the field, and M7 over the mouth.
+set mouth {}
+dict for {index channel} $floorplan_channels {
+  lassign $channel west south east north
+  if {$west < $corridor_west && $east > $corridor_west} {
+    set mouth [list $west $east]
+  }
+}
+if {![llength $mouth] || $lane_top <= $core_south} {
+  utl::error FLW 999 "pre_grt_top: no channel across the corridor's west edge or no lanes found"
+}
+lassign $mouth mouth_west mouth_east
+
 # PASS-THROUGH CORRIDOR
 # The router puts each edge on the lowest layer with room, so the stations' long wires took M5 in the
 # corridor wherever no SRAM stands under it (15,059 um outside macro bodies in top run 016). M5 is taken
 # out of the corridor south and north of the field. Only a full adjustment is used, because a fraction
 # replaces the layer's own derating in this router and left M5 with more room than before.
-set_global_routing_region_adjustment [list $corridor_west $station2_top $corridor_east $field_bottom] \
+set_global_routing_region_adjustment [list $mouth_east $station2_top $corridor_east $field_bottom] \
+  -layer M5 -adjustment 1.0
+set_global_routing_region_adjustment [list $corridor_west $station2_top $mouth_east $lane_top] \
   -layer M5 -adjustment 1.0
 set_global_routing_region_adjustment [list $corridor_west $field_top $corridor_east $station1_bottom] \
   -layer M5 -adjustment 1.0
@@ -94,13 +116,17 @@ set span_west [expr {$start - 0.208}]
 set span_east [expr {$start + ($bits - 1) * $pitch + 0.208}]
 set m7_bottom [expr {$transport_bottom - 0.27}]
 set m7_east [expr {$east_column - $floorplan_halo}]
-set_global_routing_region_adjustment [list $core_west $m7_bottom $span_west $station1_bottom] \
+set_global_routing_region_adjustment [list $core_west $m7_bottom $mouth_west $station1_bottom] \
+  -layer M7 -adjustment 1.0
+set_global_routing_region_adjustment [list $mouth_west $field_bottom $span_west $station1_bottom] \
   -layer M7 -adjustment 1.0
 set_global_routing_region_adjustment [list $span_east $m7_bottom $m7_east $station1_bottom] \
   -layer M7 -adjustment 1.0
 utl::info FLW 995 [format "pre_grt_top: no M5 in the corridor below %.3f or above %.3f um,\
   no M7 from y %.3f to %.3f outside x %.3f to %.3f" \
   $field_bottom $field_top $m7_bottom $station1_bottom $span_west $span_east]
+utl::info FLW 998 [format "pre_grt_top: M5 kept over x %.3f to %.3f and M7 over x %.3f to %.3f from y %.3f\
+  and %.3f up to the field" $corridor_west $mouth_east $mouth_west $span_west $lane_top $m7_bottom]
 
 # CLOCK NON-DEFAULT RULES
 # With overflow left, the router takes one clock net's double-spacing rule off at a time and starts its
