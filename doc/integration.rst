@@ -5,15 +5,17 @@ The chip carries 18 instances of ``schorl_trc``, one per sector, stacked so that
 one slice feeds the next. These notes give what chip integration needs beyond the port list in the
 interface document. Each figure names the run that gave it. Most come from top run 020 (``make -k
 signoff`` from an empty build folder at commit 85492a6, the lane rebuilt in the same run, and the
-routed ECO and the steps after it run again at 8578da9). The top is not signed off, so they can
+routed ECO and the steps after it run again at 8578da9). Figures of synthesis, the floorplan, the
+scan chains and the clock tree name top run 024 (``make -k signoff`` from an empty build folder at
+commit 04cd591), which did not reach the final database. The top is not signed off, so they can
 still move.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 268.758 x 169.020 um with its long side east-west, and its core is
-266.598 x 166.860 um inside a 1.08 um margin (top run 020). The outline was fixed at RTL freeze
-from a starting utilization of 52%, with the areas of top run 001 and lane run 003. Run 020
+266.598 x 166.860 um inside a 1.08 um margin (top run 024). The outline was fixed at RTL freeze
+from a starting utilization of 52%, with the areas of top run 001 and lane run 003. Run 024
 synthesizes the RTL of commit 85c05f1, and ``scripts/start_utilization.py`` on its synthesis
 reports gives the second column:
 
@@ -22,7 +24,7 @@ reports gives the second column:
 
    * - Item
      - RTL freeze, top run 001, lane run 003 (um2)
-     - Top run 020 (um2)
+     - Top run 024 (um2)
    * - synthesized standard cells of the top
      - 7,298.0
      - 7,298.7 (55,547 cells)
@@ -153,7 +155,7 @@ signal pins and the two supplies.
 
 Stacked slices connect ``pt_out[i]`` of one block to ``pt_in[i]`` of the next by abutment. Both
 pins of bit i stand at x = 115.984 + 0.128 i um, in a corridor from x 114.318 to 154.386 um (top
-run 020's floorplan). The corridor is a window in the block's M7 straps, so the chip's grid must
+run 024's floorplan). The corridor is a window in the block's M7 straps, so the chip's grid must
 not add M7 there.
 
 Pass-through between stacked slices
@@ -276,7 +278,7 @@ inside the block, with the minimum lengths given in the specification. Port budg
 mean clock arrival at the port registers, so the chip's clock tree should present ``clk`` to the
 block with a latency close to its neighbours'. In the sign-off of top run 020 that mean lies 427.2
 ps after the ``clk`` pin at SS, 336.3 ps at TT and 284.8 ps at FF (95.3, 73.8 and 61.9 ps for
-``pclk``). The lane's Liberty views of run 020 give its own insertion delay for a rising clock as
+``pclk``). The lane's Liberty views of run 024 give its own insertion delay for a rising clock as
 62.5 to 79.7 ps at SS and 39.2 to 54.6 ps at FF.
 
 The top's Liberty views of top run 020 give the latency from the clock pin to the register clock
@@ -343,14 +345,18 @@ register) stand at the die's edges, where the tree's last nets are long and the 
 With their ports' minimum input delay of zero from the mean, they took 2,600 hold buffers in top run
 010, which crowded the station's fence until detailed routing could not clear it. Up to top run 016
 the script moved those leaves up the tree, aiming ahead of the mean at the slow corner. Moved leaf
-buffers hung the registers on nets up to 120 um away and made some of them later, so in top run 020
-the script left the port registers' leaves as the builder made them and kept gates, lanes and SRAMs
-off those leaves and off the nets that feed them. There 338 port registers stood on 36 leaves under
-3 gates. At the fast corner, where wire delay weighs more, they come later, so some hold buffers
-remain. The hold repair after the tree added 9,290 buffers over the whole block in that run. The
-sign-off of run 020 finds 3, 1 and 0 of 959 port registers more than 55.5 ps from the mean at SS, TT
-and FF, the worst (``u_prop/u_recip/sum3_q[17]``) 58.4 ps after it at SS and 54.9 ps at FF, so port
-skew is open.
+buffers hung the registers on nets up to 120 um away and made some of them later, so since top run
+020 the script leaves the port registers' leaves as the builder made them and keeps gates, lanes and
+SRAMs off those leaves and off the nets that feed them. In top run 024, 336 port registers stood on
+35 leaves under 2 gates. Pass-through station 1 is the exception. ``pt_in`` has no minimum input
+delay past the mean, so every picosecond by which the station samples late costs hold buffers on
+every bit, and its leaves are hung higher up the tree, aiming 30 ps ahead of the mean of all
+registers. In top run 024 its 14 leaves (288 flops) came 15.4 to 25.4 ps ahead of that mean in the
+flow's view after the tree. At the fast corner, where wire delay weighs more, the port registers
+come later, so some hold buffers remain. After the hold repair that follows the tree the database
+held 8,735 hold buffers over the whole block in that run. The sign-off of run 020 finds 3, 1 and 0
+of 959 port registers more than 55.5 ps from the mean at SS, TT and FF, the worst
+(``u_prop/u_recip/sum3_q[17]``) 58.4 ps after it at SS and 54.9 ps at FF, so port skew is open.
 
 Reset sequence
 ~~~~~~~~~~~~~~
@@ -561,8 +567,8 @@ Sixteen chains run on ``clk`` and one on ``pclk``, with 11,529 flops in all in t
 to 7 each begin with one lane's own chain of 141 flops. ASAP7's scan flop has only an inverted
 output, so a chain inverts data at every stage. ``scan_en`` is low in function. The chains are first
 stitched by location after global placement and then reordered by clock leaf once the tree is built.
-In top run 020 a ``clk`` chain then visits 59 to 114 of the top's clock leaves and the ``pclk``
-chain 9. The order of flops in a chain is therefore set by the layout and is read from the final
+In top run 024 a ``clk`` chain then visits 57 to 116 of the top's clock leaves and the ``pclk``
+chain 8. The order of flops in a chain is therefore set by the layout and is read from the final
 netlist (``scripts/scan_shift.py`` traces it).
 
 .. list-table:: Scan chains of top run 020, traced in the final netlist by ``scripts/scan_shift.py``
