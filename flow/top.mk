@@ -23,7 +23,7 @@ TOP_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.m
 TOP_FRONT_INPUTS = flow/top/command.mk flow/top/config.mk flow/floorplan_top.py $(sort $(wildcard rtl/*.sv)) \
 	$(sort $(wildcard constraints/schorl_trc*.sdc)) flow/scripts/pins_top.tcl flow/scripts/macros_top.tcl \
 	flow/scripts/tapcell_top.tcl flow/scripts/pdn_top.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/slice_registers_top.tcl \
-	flow/scripts/bus_areas_top.tcl flow/scripts/spot_padding_top.tcl \
+	flow/scripts/bus_areas_top.tcl \
 	$(LANE_VIEWS)/trc_mac_lane.lef $(LANE_VIEWS)/trc_mac_lane_slow.lib $(LANE_VIEWS)/trc_mac_lane_fast.lib
 TOP_BACK_INPUTS = flow/top/backend.mk flow/scripts/rc_top.tcl flow/scripts/pre_cts_top.tcl \
 	flow/scripts/post_cts_top.tcl flow/scripts/clock_balance_top.tcl flow/scripts/clock_split_top.tcl \

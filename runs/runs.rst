@@ -427,3 +427,13 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - not routed
      - not measured
+   * - top-024c
+     - schorl_trc
+     - 6e21ed2 without the spot padding, from run 024's detailed placement through global routing (scratch)
+     - without padding and with M5 and M7 kept over the mouth, global routing left 62 crowded gcells at the south mouth of channel 2 against run 024's 161 (run 022: 56), 3.7% less wire and 1,392 fewer hold buffers; the tree came out as in run 024; not routed in detail; taken
+     - -18.9 (global route, flow view)
+     - -76,165.6 (global route, flow view)
+     - +5.0 (global route, flow view)
+     - 0
+     - not routed
+     - not measured

@@ -13,11 +13,9 @@ estimate_parasitics -placement
 set ::env(HOLD_SLACK_MARGIN) $::env(BACK_HOLD_SLACK_MARGIN)
 repair_timing_helper -max_buffer_percent 40
 
-# The hold buffers on the pt_in chains join their area, and the cells in the south mouth of channel 2
-# are padded again, before legalization.
+# The hold buffers on the pt_in chains join their area before legalization.
 source $::env(TOP_SCRIPTS_DIR)/bus_areas_top.tcl
 bus_areas_gather
-source $::env(TOP_SCRIPTS_DIR)/spot_padding_top.tcl
 
 # Hold buffers crowd the SRAMs' pin edges, where the halos leave few rows, and 552 of them found no
 # site within the legalizer's default reach. They may move further, which only adds delay to paths

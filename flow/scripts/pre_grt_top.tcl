@@ -3,20 +3,17 @@ set ::env(HOLD_SLACK_MARGIN) $::env(BACK_HOLD_SLACK_MARGIN)
 
 # CELL PADDING
 set ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) $::env(BACK_CELL_PAD_IN_SITES)
-source $::env(TOP_SCRIPTS_DIR)/spot_padding_top.tcl
 
 # BUS PLAN AREAS AFTER THE REPAIR
 # The stage repairs timing and legalizes with no hook in between, so its repair is wrapped. The hold
-# buffers that it adds on the pt_in chains join their area, the cells in the south mouth of channel 2
-# are padded again, and all are legalized and their nets routed again before the stage's own
-# legalization.
+# buffers that it adds on the pt_in chains join their area and are legalized, and their nets are routed
+# again, before the stage's own legalization.
 source $::env(TOP_SCRIPTS_DIR)/bus_areas_top.tcl
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
   flow_repair_timing_helper {*}$args
   global_route -start_incremental
   bus_areas_gather
-  spot_padding
   if {[catch {detailed_placement -max_displacement {1000 300}} message]} {
     write_db $::env(RESULTS_DIR)/5_1_error.odb
     error "pre_grt_top: detailed placement of the bus plan areas failed: $message"

@@ -9,8 +9,12 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts_top.tcl
 # Run top-017 kept a site free on either side of each cell from the tree on, since the markers of run
 # top-016 lay in the densest bins. It ended detailed routing with 21 markers after 4 h 12 min against
 # run top-016's 4 after 134 min, twelve of them in one 20 um tile beside lane 3: the padding spread
-# the cells into the channels and made routing there worse. The legalizers keep no padding again; the
-# setting stays so that a run can name it.
+# the cells into the channels and made routing there worse. Run top-024 padded only the south mouth of
+# channel 2, by two sites a side, and had 1,964 markers there after the fifth iteration against run
+# top-022's 491. Padding thins the cells there but not the wires that cross the mouth. From the same
+# placement without it, and with M5 and M7 kept over the mouth, global routing left 62 gcells there
+# with four or more full layers against 161 (trial top-024c). The legalizers keep no padding again;
+# the setting stays so that a run can name it.
 export BACK_CELL_PAD_IN_SITES = 0
 
 # HOLD MARGIN

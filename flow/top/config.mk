@@ -57,20 +57,6 @@ export PLACE_DENSITY = 0.62
 # stitched once the cells have their global places.
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/slice_registers_top.tcl
 
-# Every top run since top-016 left its last detailed-route markers in the south mouth of channel 2,
-# under the M7 pair west of the corridor. A density cap there at global placement moved the u_prop
-# chain logic and cost setup, so the legalizers pad the cells in this window instead (x0 y0 x1 y1 in
-# um), and the tree and global-route stages pad it again before they legalize. The cells there average
-# about 10 sites, so one site a side still let the spot fill to 80% by global routing. Two sites held
-# it at 69% from run top-021's global placement.
-# The placement stage's own legalization runs without it: the placement improver after it ignores
-# instance padding, and on the CI build it left 3 padding violations there, which stop the stage
-# (DPL-0033). The window is only half full at placement, so the padding starts at the legalization
-# after the placement repair.
-export SPOT_PAD_WINDOW = 104 52 116 66
-export SPOT_PAD_SITES = 2
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_SCRIPTS)/spot_padding_top.tcl
-
 # REPAIR MARGINS
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15

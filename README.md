@@ -16,7 +16,8 @@ build folder at commit 9e2c474, with the ECO stages built again at 0cc09cc, whos
 have the same content. A row that names another run comes from that run. `runs/runs.rst` lists every
 run, and `runs/signoff.csv` holds the figures that run 022 recorded. Run 022 is the first whose top
 layout is clean at sign-off (routing, DRC and LVS), but its timing is worse than run 020's, so both
-are given.
+are given. Run 024 (04cd591), the next full run, stopped in the routed ECO and has no sign-off of
+the top (see Release 1.0).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,8 +60,18 @@ four to six times their span (a 40.4 um net routed 206.5 um), and the same happe
 so the holding was not the cause. With the ECO's global route given the whole capacity (6a4cd67,
 trial top-022b on run 022's routed database) setup is met at sign-off (+6.6 ps), hold misses by
 13.7 ps on 6 endpoints at FF, 4 pins exceed the slew limit (worst 398.5 ps), one M2 spacing marker
-remains at an SRAM pin, and DRC and LVS stay clean. The release waits for a full run with every
-change on main since run 022.
+remains at an SRAM pin, and DRC and LVS stay clean.
+
+Run 024 (`runs/top-024.rst`) was the release candidate: `make -k signoff` from a fresh clone and an
+empty build folder at one commit, 04cd591, with every change listed below. The lane signed off
+again (26 checks). The top's detailed routing took 132 minutes and left 224 markers, 217 of them at
+the south mouth of channel 2 (run 022: 82 in 65 minutes), its first route read setup -185.4 ps and
+hold -28.6 ps, and the routed ECO's first round had to start again twice on pins without access
+points. The session ended before the ECO, so run 024 has no sign-off of the top. The cause at the
+mouth was read from runs 022 and 024 (trial top-024b, `runs/top-024b.rst`): the flow's M5 and M7
+bands take the vertical layers away exactly where the band between the lanes and the field already
+runs M2, M4 and M6 at about 90%. Main now keeps M5 and M7 there (6e21ed2), which at global routing
+cut the gcells with four or more full layers at the mouth by about 39%.
 The hand-off views are built by `make signoff` and read back in `runs/views-020.rst`.
 
 ## RTL freeze
@@ -159,20 +170,23 @@ Open (each a row in `signoff/pending`):
   The top's views otherwise match its routed block (`runs/views-020.rst`).
 - The lane's views give every output arc 11.8 ps late at SS and 5.6 ps at FF in runs 020 to 022,
   because the lane's SDC set its 4 fF output loads outside its views switch, so `make check-views`
-  fails on the lane. The top was signed off with these views. The SDC is fixed on main (d70b8a9),
-  which rebuilds both levels, and no run has had the fix yet.
+  fails on the lane. The top was signed off with these views. The SDC is fixed on main (d70b8a9).
+  Run 024 built the lane with the fix and signed it off, but stopped before `make check-views`.
 - APB, `pclk`, `presetn` and scan pins sit on the south edge on M5. In a north-south stack of
   abutted slices only the southernmost slice's pins can be reached (integration notes, found from
   the pin map, not tried at chip level).
 
-Changes on main since run 022, not yet in a routed run:
+Changes on main since run 022. Run 024 ran all but the last one through detailed routing, and did
+not reach the end of the routed ECO:
 
 - The scan restitch ends each chain on its leaf nearest the clock's mean arrival (924be54).
 - The legalizers pad the cells at the south mouth of channel 2 by two sites a side from the
   placement repair to the global-route repair (trial top-021c, `runs/top-021c.rst`): the spot ends
   global routing at 69% cell area against 94%, with setup within the scatter of single runs. The
   placement stage's own legalization is left out, because the placement improver that follows it
-  broke the padding on a CI rehearsal (99fdacb).
+  broke the padding on a CI rehearsal (99fdacb). Run 024 had it. It is taken out again after that run
+  (trial top-024c, `runs/top-024c.rst`): from run 024's placement, without it and with the change
+  below, global routing left 62 crowded gcells at the mouth against 161, with 3.7% less wire.
 - The lane's views are written without its 4 fF output loads (d70b8a9).
 - The routed ECO's incremental global route gets the whole capacity (layer adjustment 0) and may
   leave overflow to the ECO's router (6a4cd67). On a copy of run 022's build (trial top-022b,
@@ -180,10 +194,17 @@ Changes on main since run 022, not yet in a routed run:
   against -373.7 ps, -83.4 ps and 69, with 1 marker, and the threshold swaps then gave setup
   +5.8 ps and hold -13.7 ps in their own view. Sign-off of the trial met setup (+6.6 ps), passed
   clock slew, and left hold -13.7 ps on 6 endpoints, 4 slew pins and one routing marker.
+- The routed ECO runs in two rounds, and the second repairs again on the first round's extracted
+  wires (04cd591). On a copy of trial top-022b's routed ECO the second round took the extraction to
+  setup -16.6 ps, hold -4.6 ps and 1 slew pin, and the threshold swaps then to +5.3 and +5.0 ps in
+  their own view (trial top-022c, `runs/top-022c.rst`; not signed off).
+- Global routing keeps M5 and M7 over the south mouth of channel 2 (6e21ed2, trial top-024b, global
+  route only), and the spot padding is out (trial top-024c). No run has routed either in detail.
 
-Next: a full run from a fresh clone with all of the above, judged as the release candidate. The
-hold that the threshold swaps leave (-13.7 ps in trial top-022b) may need a hold margin in the
-routed ECO's repair above its 3 ps.
+Next: a full run from a fresh clone as the release candidate, with the mouth's layers kept and no
+padding. Run 024's tree came out about 50 ps later than run 022's, with hold -16.3 ps at the end of
+the tree stage and 11,780 hold buffers after global routing against 8,950. Trial top-024c had the
+same tree, so the padding did not cause it, and it was not traced further.
 
 ## Building and testing
 
@@ -206,14 +227,15 @@ which 99fdacb mended.
 routing and 65 minutes of detailed routing. The routed ECO took 3 minutes of extraction, about 12
 minutes of repair and 18 of routing, then 5 minutes for its check of the routed areas, and the
 threshold swaps, GDS and final report about 10; sign-off of the top took 16 minutes, then the own
-checks and views. Detailed routing and the routed ECO need about 29 GB at that thread count, so
-nothing else of that size can run beside them.
+checks and views. In run 024 detailed routing took 132 minutes, and the routed ECO now has a second
+round (39 minutes at 5 threads in trial top-022c). Detailed routing and the routed ECO need about 29
+GB at that thread count, so nothing else of that size can run beside them.
 
 | target | what it builds or runs |
 |---|---|
 | `make lane-views` | the lane from RTL to GDS, its LEF and a Liberty view for each corner, in `build/lane/` |
 | `make top-place` | the top through synthesis, the generated floorplan and placement repair, in `build/top/` |
-| `make top-eco` | the ECOs on the routed top: extraction, then the routed ECO (setup, hold, slew and far clock sinks, with no new cell near the first route's markers; its router takes every net from the routed wires and starts again on a pin without access point, into `5_4_eco_route.odb`), a check of the routed areas, then threshold-flavour swaps on its extracted wires, which change no metal (`5_5_eco.odb`) |
+| `make top-eco` | the ECOs on the routed top: extraction, then the routed ECO in two rounds, the second on the first round's extracted wires (setup, hold, slew and far clock sinks, with no new cell near the last route's markers; its router takes every net from the routed wires and starts a round again on a pin without access point, into `5_4_eco_route_first.odb` and `5_4_eco_route.odb`), a check of the routed areas, then threshold-flavour swaps on its extracted wires, which change no metal (`5_5_eco.odb`) |
 | `make top-final` | the top through clock tree, routing, the ECO and GDS |
 | `make -k signoff` | every level to GDS, `signoff` on each, the project's own checks and the top's hand-off views; add `SIGNOFF_RECORD=--record TOP_RUN=top-NNN` to write the figures to `runs/signoff.csv` and name the run in `doc/bus_plan.rst`, and `TOP_CORES=N` to set the top's threads a stage (8 unless set) |
 | `make views` | the top's hand-off views in `build/views/top/`: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode (read back in `runs/views-020.rst`) |
@@ -221,8 +243,8 @@ nothing else of that size can run beside them.
 Stages are kept while the content of their inputs is unchanged. The top's placement stages hang on
 the RTL, constraints, floorplan and placement scripts and the lane's views; the clock tree on
 `flow/top/backend.mk` and its hooks as well; global routing on its own hook as well; and detailed
-routing and the GDS on `flow/top/finish.mk` and the lane's GDS as well, and the ECO on its three
-scripts as well. The flow merges a GDS again
+routing and the GDS on `flow/top/finish.mk` and the lane's GDS as well, and the ECO on its scripts
+and `flow/top.mk` as well. The flow merges a GDS again
 on every call, with a new timestamp in its header, so a kept final stage is not called again.
 
 ### Own checks
