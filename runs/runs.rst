@@ -417,6 +417,16 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 1
      - not measured
+   * - top-024
+     - schorl_trc
+     - 04cd591, one commit, fresh clone, empty build folder
+     - make signoff with two ECO rounds: lane SIGNOFF PASS; detailed routing 37,725 to 224 markers after 15 iterations in 132 minutes, 217 at the south mouth of channel 2; the ECO's first round cleared them all (0 markers) but its extraction read setup -306.6 ps, hold -96.7 ps, 173 slew pins; the second round left 1 marker and setup -230.5 ps, hold -1.0 ps, 135 slew pins; stopped there at the session's end, no sign-off of the top
+     - -230.5 (extracted, after the second ECO round)
+     - not read
+     - -1.0 (extracted, after the second ECO round)
+     - 0
+     - 1 (after the second ECO round)
+     - not measured
    * - top-024b
      - schorl_trc
      - eae4848 with M5 and M7 kept over the south mouth of channel 2, global route only on copies of runs 022 and 024 (scratch)

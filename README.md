@@ -67,7 +67,10 @@ empty build folder at one commit, 04cd591, with every change listed below. The l
 again (26 checks). The top's detailed routing took 132 minutes and left 224 markers, 217 of them at
 the south mouth of channel 2 (run 022: 82 in 65 minutes), its first route read setup -185.4 ps and
 hold -28.6 ps, and the routed ECO's first round had to start again twice on pins without access
-points. The session ended before the ECO, so run 024 has no sign-off of the top. The cause at the
+points. That round cleared every marker, the mouth's included, but its extraction read setup
+-306.6 ps, hold -96.7 ps and 173 slew pins: as in run 022, its new nets were routed much longer than
+their global routes. The second round left 1 marker, setup -230.5 ps, hold -1.0 ps and 135 slew
+pins. The run was stopped there at the session's end, so it has no sign-off of the top. The cause at the
 mouth was read from runs 022 and 024 (trial top-024b, `runs/top-024b.rst`): the flow's M5 and M7
 bands take the vertical layers away exactly where the band between the lanes and the field already
 runs M2, M4 and M6 at about 90%. Main now keeps M5 and M7 there (6e21ed2), which at global routing
