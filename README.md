@@ -207,7 +207,10 @@ not reach the end of the routed ECO:
 Next: a full run from a fresh clone as the release candidate, with the mouth's layers kept and no
 padding. Run 024's tree came out about 50 ps later than run 022's, with hold -16.3 ps at the end of
 the tree stage and 11,780 hold buffers after global routing against 8,950. Trial top-024c had the
-same tree, so the padding did not cause it, and it was not traced further.
+same tree, so the padding did not cause it, and it was not traced further. The routed ECO's new nets also
+still come out far longer than their global routes where the band south of the field is crowded
+(run 024's first round: estimate -150.0 ps, extraction -306.6 ps), so a clear mouth is expected to
+help the ECO as well; the release run will show whether it is enough.
 
 ## Building and testing
 
@@ -221,8 +224,8 @@ to its views and the top through placement repair, runs `signoff run --early` on
 databases, holds the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`), and
 compares the generated IR sources with `signoff/schorl_trc.power.toml`. `.ci/run` calls it as
 `make -j3 --output-sync=target test`, so the function checks run beside the lane's flow. From an
-empty build folder it took 16.8 minutes through `.ci/run` with an empty HOME on a fresh clone at
-commit 99fdacb (15 cores, shared with a 10-thread routed ECO), and 12.4 minutes at 72293ec beside one
+empty build folder it took 14.3 minutes through `.ci/run` with an empty HOME on a fresh clone at
+commit 60b9adf (15 cores, shared with a 10-thread routed ECO), and 16.8 minutes at 99fdacb, and 12.4 minutes at 72293ec beside one
 sign-off run. A rehearsal at d7eb0cd failed in the top's placement on the padding of the south mouth,
 which 99fdacb mended.
 
