@@ -315,9 +315,16 @@ with zero bytes.
 
 A frame closes after the record that brings it to the FRAME clusters setting or beyond 1012 bytes,
 on a flush request, or when it has been open without a new record for the idle limit. An empty
-frame is never sent. A decoder reads a frame from its end: the coder states from the header,
-then each record's header, payload and symbols backwards, and it replays the filter from the
-decoded records. ``model/trc_stream.py`` holds the encoder and the decoder.
+frame is never sent.
+
+The input runs at 112.5 M clusters/s only when frames hold two or more records. A frame keeps its
+staging half for about 19 cycles, until its coders have delivered their final states and its words
+have left, and there are two halves, so at most one frame closes every 9.5 cycles. With one record
+a frame (FRAME 0 or 1, or an idle limit of 1 to 7 cycles while a cluster comes at every grid edge)
+the input is held off and runs at about 95 M clusters/s. No record is lost.
+
+A decoder reads a frame from its end: the coder states from the header, then each record's header,
+payload and symbols backwards, and it replays the filter from the decoded records. ``model/trc_stream.py`` holds the encoder and the decoder.
 
 **Tables.** Each context (y and z) has two table copies. The coders read the active set and APB
 writes the shadow set. A swap request is pending until no frame is open, and then takes effect at

@@ -21,7 +21,7 @@ and `runs/signoff.csv` holds the figures that run 025 recorded.
 |---|---|---|---|
 | core clock, setup at SS | 900 MHz | lane +92.5 ps, signed off; top +6.4 ps at sign-off, func and shift (run 022: -148.2 ps on 13 endpoints) | lane sign-off, top-025 |
 | hold at FF | met | lane +14.9 ps; top +0.2 ps at sign-off (run 022: -69.7 ps on 17); flat timing across both levels -1.0 ps on 2 endpoints | lane sign-off, top-025 |
-| throughput | at least 112 M clusters/s | 112.4 (bench `workload`; the final netlist passes every bench run) | top-025 sign-off |
+| throughput | at least 112 M clusters/s with two or more records a frame, about 95 with one (specification, Frames) | 112.4 (bench `workload`; the final netlist passes every bench run) | top-025 sign-off |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-025 sign-off |
 | pass-through | exactly 2 cycles, bit-exact | 2, in RTL and in the final netlist | top-025 sign-off |
 | SLVT share | at most 32% of cells | 0.18% of 97,302 cells over both final netlists (172 SLVT cells, all in the top) | `scripts/vt_share.py`, top-025 |
