@@ -339,7 +339,9 @@ Back-pressure
 Every accepted cluster reserves one entry of the 8-entry record FIFO in front of the coders, so a
 cluster that can no longer stall always finds room for its record. ``cl_ready`` is held low while
 no credit is free, while the same track is in flight, while hold is set, and during reset.
-``out_ready`` held low therefore stops the input after at most eight clusters and loses nothing.
+``out_ready`` held low therefore stops the input once both staging halves hold a closed frame and
+the record FIFO is full, after at most two frames of records and eight more clusters, and loses
+nothing.
 
 Floorplan
 ---------
