@@ -108,8 +108,9 @@ p22, p23, p24, p33, p34, p44, 20 bits each from bit 0, followed by the last pad 
 407:400 and a saturating hit count in bits 415:408. Bits 447:416 are written as zero.
 
 Rounding is round half up by an arithmetic shift (``shift_round``), and every stored value
-saturates to 20 bits. Terms add into 23-bit accumulators, and a value is saturated when it is
-read, so the order in which terms land does not change the result.
+saturates to 20 bits. Each term other than det is saturated to 23 bits and added exactly, and a
+value is saturated to 20 bits when it is read, so the order in which terms land does not change the
+result.
 
 Filter arithmetic
 -----------------

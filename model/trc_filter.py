@@ -46,8 +46,9 @@ def cov_exp(i, j):
 
 
 # ARRAY PROGRAM
-# Every array term is one or two products summed in the return path, shifted, rounded
-# and added into a 23-bit accumulator.  A value is saturated to 20 bits when it is read.
+# Every array term is one or two products summed in the return path. Each term but det is then
+# shifted, rounded and saturated to 23 bits. Terms add exactly, and a value is saturated to 20 bits
+# when it is read.
 class Term:
     def __init__(self, dst, products, shift, round_name, wide=False):
         self.dst = dst
