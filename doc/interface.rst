@@ -300,9 +300,10 @@ writes.
      - shadow table entry (offset - 0xC00) / 4 of context z
 
 Writes to read-only registers are ignored without an error. An access to a core register takes
-five ``pclk`` cycles including the setup phase, a TS_CMD write five or six, depending on the phase
-between the clocks, and
-ID and errors found in ``pclk`` take two. These counts hold with ``clk`` at 900 MHz.
+five ``pclk`` cycles including the setup phase, and a TS_CMD write five or six, depending on the
+phase between the clocks. A write that the core refuses takes five. ID, an undefined address and an
+access that starts while a core reset is seen in ``pclk`` take two. These counts hold with ``clk``
+at 900 MHz.
 
 STATUS.drained is set when no cluster is in the filter loop, no write-back is pending in the track
 store and ``cl_ready`` is low. STATUS.encoder_idle is set when the record FIFO is empty and the
