@@ -324,6 +324,11 @@ An access ends with ``pslverr`` high, ``prdata`` zero and no effect in these cas
 
 ID is answered in the ``pclk`` domain and reads normally during a core reset.
 
+The APB side sees a core reset from the second ``pclk`` edge after the third ``clk`` edge at which
+``rst_n`` is low, until the second ``pclk`` edge after the third ``clk`` edge at which it is high.
+With ``clk`` at 100 MHz that is about 50 ns, so a short access can end without an error although
+``rst_n`` fell during it.
+
 Where requests meet
 -------------------
 
