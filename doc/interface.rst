@@ -394,6 +394,7 @@ the bench checks only what holds either way.
    * - an APB access and an APB reset
      - the access is abandoned and may or may not take effect in the core. The next access is
        served normally, also when it starts in the first ``pclk`` cycle after the reset.
+       It can take up to three ``pclk`` cycles longer while the reset synchronizer releases.
      - ``test=reset_apb``, ``test=reset_both``
    * - a cluster or an output word and a core reset
      - no transfer completes while the logic behind the port is in reset, and the words sent
