@@ -174,10 +174,10 @@ grid edge, when all of these hold:
 - the hold bit is clear and neither reset is active in the core.
 
 A cluster offered at edge t (``cl_valid`` first seen high there) is accepted at the first grid
-edge at or after t+2 at which the conditions above hold. Grid edges come every 8 cycles from the
-release of the core reset. Two clusters of one track are accepted
-at least 40 cycles apart, and that spacing, seen at the port, bounds the loop from accept to
-write-back (39 cycles).
+edge at or after t+2 at which the conditions above hold. Grid edges come every 8 cycles, and the
+first is the tenth rising edge of ``clk`` after the first one at which ``rst_n`` is high. Two
+clusters of one track are accepted at least 40 cycles apart, and that spacing, seen at the port,
+bounds the loop from accept to write-back (39 cycles).
 
 Compressed output
 -----------------
