@@ -184,8 +184,8 @@ Compressed output
 
 A word moves at a rising edge at which ``out_valid`` and ``out_ready`` are both high. The stream is
 a sequence of frames, each a header word and its data words (see the specification). The block
-holds ``out_data`` stable while ``out_valid`` is high and ``out_ready`` is low. ``out_ready`` may be
-held low for any time.
+keeps ``out_valid`` high and ``out_data`` stable until the word moves or a core reset clears it.
+``out_ready`` may be held low for any time.
 
 Pass-through
 ------------
