@@ -286,8 +286,9 @@ Each record ends with a 3-byte header holding the track number in bits 8:0, the 
 ``2n+1 mod 4``. Each coder keeps a 24-bit state, starts a frame at ``2**16``, and for a symbol with
 frequency f and cumulative frequency c (scale 4096) emits the state's low byte while the state is
 at least ``f << 12``, then sets ``state = ((state / f) << 12) + state mod f + c``. Tables are 256
-entries of 32 bits with the frequency in bits 12:0 and the cumulative frequency in bits 27:16. A
-valid table has frequencies summing to 4096 over symbols 1 to 255.
+entries of 32 bits with the frequency in bits 12:0 and the cumulative frequency in bits 27:16. An
+entry keeps all 32 bits as written, and the coders use only the two fields. A valid table has
+frequencies summing to 4096 over symbols 1 to 255.
 
 **Frames.** A frame is a header word followed by ``ceil(bytes / 32)`` data words, the last padded
 with zero bytes.
