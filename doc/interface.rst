@@ -237,17 +237,17 @@ writes.
      - INIT_P22
      - RW
      - 0x1000
-     - [19:0] initial p22
+     - [19:0] initial p22, two's complement as in the track word
    * - 0x018
      - INIT_P33
      - RW
      - 0x1000
-     - [19:0] initial p33
+     - [19:0] initial p33, two's complement as in the track word
    * - 0x01C
      - INIT_P44
      - RW
      - 0x1000
-     - [19:0] initial p44
+     - [19:0] initial p44, two's complement as in the track word
    * - 0x020
      - TS_ADDR
      - RW
