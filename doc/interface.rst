@@ -267,7 +267,7 @@ writes.
      - TS_CMD
      - WO
      -
-     - write 1 to read the addressed column into TS_RDATA, 2 to write TS_WDATA into it
+     - write 1 to read the addressed column into TS_RDATA, 2 to write TS_WDATA into it, reads as zero
    * - 0x030
      - TS_RDATA_LO
      - RO
