@@ -316,8 +316,9 @@ with zero bytes.
      - final states of coders 0 to 3
 
 A frame closes after the record that brings it to the FRAME clusters setting or beyond 1012 bytes,
-on a flush request, or when it has been open without a new record for the idle limit. An empty
-frame is never sent.
+on a flush request, or when it has been open without a new record for the idle limit. A cluster
+accepted exactly the idle limit after the previous one still joins the frame. An empty frame is
+never sent.
 
 The input runs at 112.5 M clusters/s only when frames hold two or more records. A frame keeps its
 staging half for about 19 cycles, until its coders have delivered their final states and its words
