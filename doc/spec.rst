@@ -327,7 +327,8 @@ a frame (FRAME 0 or 1, or an idle limit of 1 to 7 cycles while a cluster comes a
 the input is held off and runs at about 95 M clusters/s. No record is lost.
 
 A decoder reads a frame from its end: the coder states from the header, then each record's header,
-payload and symbols backwards, and it replays the filter from the decoded records. ``model/trc_stream.py`` holds the encoder and the decoder.
+payload and symbols backwards, and it replays the filter from the decoded records.
+``model/trc_stream.py`` holds the encoder and the decoder.
 
 **Tables.** Each context (y and z) has two table copies. The coders read the active set and APB
 writes the shadow set. A swap request is pending until no frame is open, and then takes effect at
