@@ -14,8 +14,26 @@ source $constraints/schorl_trc_clocks.sdc
 # SCAN MODE
 # Sign-off holds scan_en in each mode. The flow reads this file without SIGNOFF_MODE and leaves scan_en
 # free, so that repair sees the shift paths as well as the functional ones.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# OpenSTA turns off the CLK to GCLK arc of the ICG cell while its SE pin is held at 1, which would leave every
+# register behind a clock gate without a clock in shift. The shift value is therefore held at the enables of
+# the scan flops and the lanes, and the gates' SE pins are left out of timing, because scan_en stays high for
+# the whole shift and never switches there.
+if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "shift"} {
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == SE"]
+  lappend scan_enables {*}[get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == trc_mac_lane"] \
+    -filter "lib_pin_name == scan_en"]
+  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] == 0 || [llength $gate_enables] == 0} {
+    error "shift mode: no scan flop, lane or clock gate enable found"
+  }
+  set_case_analysis 1 $scan_enables
+  set_false_path -to $gate_enables
 }
 
 # ON-CHIP VARIATION

@@ -135,7 +135,7 @@ for mode in args.modes:
         figures = {key: float(fields[key]) for key in keys}
         figures.update(mode=mode, corner=corner, seconds=seconds,
                        crossing_setup=fields.get("crossing_setup", "none"), crossing_hold=fields.get("crossing_hold", "none"),
-                       moved_enables=int(fields.get("moved_enables", 0)))
+                       held_enables=int(fields.get("held_enables", 0)))
         results.append(figures)
 
         # VERDICT
@@ -174,8 +174,8 @@ for figures in results:
 lines.append("")
 for figures in results:
     line = f"{figures['mode']} {figures['corner']}: {figures['bounded']:.0f} endpoints bounded by set_max_delay alone"
-    if figures["moved_enables"]:
-        line += f", scan_en held at {figures['moved_enables']} scan flop SE pins"
+    if figures["held_enables"]:
+        line += f", scan_en held at {figures['held_enables']} scan flop SE pins"
     if block_count:
         line += (f", worst path across the levels {figures['crossing_setup']} ps setup and "
                  f"{figures['crossing_hold']} ps hold")

@@ -74,50 +74,25 @@ if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
 set_propagated_clock [all_clocks]
 
 # SCAN ENABLE
-# OpenSTA turns off the CLK to GCLK arcs of the ASAP7 clock gate when its SE pin is held at 1 (report_disabled_edges
-# gives "constant SE=1"), so no register behind a gate would launch in shift. Where the SDC holds scan_en at 1 and
-# scan_en reaches only SE pins through buffers, the value is held at the scan flops' SE pins instead of the port,
-# and the gates' SE pins, which then stay free, get no check, since scan_en does not switch while shifting.
-set scan_en [sta::find_pin scan_en]
-set moved_enables 0
-if {$scan_en ne "NULL" && [sta::pin_case_logic_value $scan_en] eq "1"} {
-  set flop_enables {}
-  set gate_enables {}
-  set front [list $scan_en]
-  while {[llength $front]} {
-    set front [lassign $front pin]
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-      set load [$connected next]
-      if {![$load is_leaf] || ![$load is_load]} {
-        continue
-      }
-      set cell [[$load instance] liberty_cell]
-      if {[$cell is_buffer]} {
-        set pins [[$load instance] pin_iterator]
-        while {[$pins has_next]} {
-          set output [$pins next]
-          if {[$output is_driver]} {
-            lappend front $output
-          }
-        }
-        $pins finish
-      } elseif {[$load port_name] eq "SE" && [string match SDFH* [$cell name]]} {
-        lappend flop_enables $load
-      } elseif {[$load port_name] eq "SE" && [string match ICG* [$cell name]]} {
-        lappend gate_enables $load
-      } else {
-        fail "scan_en reaches [get_full_name $load], so its case value cannot move to the scan flops"
-      }
+# In shift the SDC holds scan_en at the scan flops' SE pins, since a value held on a clock gate's SE pin turns off
+# its CLK to GCLK arc in OpenSTA. A gate whose arc is off would leave its registers without a clock, so that is
+# a failure here.
+set held_enables 0
+if {$::env(FLAT_MODE) eq "shift"} {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+                 -filter "lib_pin_name == SE"] {
+    if {[sta::pin_case_logic_value $pin] eq "1"} {
+      incr held_enables
     }
-    $connected finish
   }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $flop_enables
-  if {[llength $gate_enables]} {
-    set_false_path -to $gate_enables
+  if {$held_enables == 0} {
+    fail "shift mode holds no scan flop's SE pin at 1"
   }
-  set moved_enables [llength $flop_enables]
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    if {[sta::pin_case_logic_value [get_pins [get_full_name $gate]/SE]] eq "1"} {
+      fail "shift mode holds [get_full_name $gate]/SE at 1, which turns off the gate's clock"
+    }
+  }
 }
 
 # ON-CHIP VARIATION
@@ -228,7 +203,7 @@ if {$block_count} {
   }
 }
 
-puts [format "FLAT_RESULT mode=%s corner=%s blocks=%d spef_reads=%d setup_wns=%.2f setup_tns=%.2f setup_violations=%d hold_wns=%.2f hold_tns=%.2f hold_violations=%d unannotated=%d partial=%d unloaded=%d unconstrained=%d bounded=%d unclocked=%d crossing_setup=%s crossing_hold=%s moved_enables=%d" \
+puts [format "FLAT_RESULT mode=%s corner=%s blocks=%d spef_reads=%d setup_wns=%.2f setup_tns=%.2f setup_violations=%d hold_wns=%.2f hold_tns=%.2f hold_violations=%d unannotated=%d partial=%d unloaded=%d unconstrained=%d bounded=%d unclocked=%d crossing_setup=%s crossing_hold=%s held_enables=%d" \
   $::env(FLAT_MODE) $::env(FLAT_CORNER) $block_count $spef_reads $setup_wns $setup_tns $setup_violations \
   $hold_wns $hold_tns $hold_violations $unannotated $partial $unloaded $unconstrained $bounded $unclocked \
-  $crossing_setup $crossing_hold $moved_enables]
+  $crossing_setup $crossing_hold $held_enables]
