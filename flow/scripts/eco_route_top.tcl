@@ -437,9 +437,11 @@ if {$routed_again && $hold_untouched} {
 # DETAILED ROUTE
 # Run top-020's ECO, whose router took every net from the global-route guides, ended at 7 markers
 # after 15 iterations, with the first route's last markers cleared. Starting from the routed wires
-# needs fewer, so the router stops after 12. A pin left without an access point beside a new cell
-# (DRT-1231) stops the stage, since a second call in the same session would route every net again.
-set end_iter 12
+# needs fewer, so the first round stops after 12. The second round goes on to 20: in run top-025 it
+# stopped at 12 with its count still falling (84, 84, 15, 15, 6, 6), and its three shorts went only
+# in a third round. A pin left without an access point beside a new cell (DRT-1231) stops the
+# stage, since a second call in the same session would route every net again.
+set end_iter [expr {$round eq "second" ? 20 : 12}]
 set route_report $::env(REPORTS_DIR)/${stem}_drc.rpt
 if {!$routed_again} {
   file copy -force $start_markers $route_report
