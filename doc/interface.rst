@@ -358,10 +358,10 @@ the bench checks only what holds either way.
      - the read returns the count at one ``clk`` edge within the access
      - ``test=roundtrip``
    * - FILTER or an INIT register written while clusters are in the loop
-     - the order is free, so a cluster in flight may use the old or the new value. No cluster is
-       lost or reordered. The stream carries no configuration. To change FILTER or INIT, software
-       holds and drains the block, flushes, writes them and clears hold, and the decoder applies
-       them from the next frame's sequence number.
+     - the order is free. A cluster in flight uses the old or the new value throughout its pass.
+       No cluster is lost or reordered. The stream carries no configuration. To change FILTER or
+       INIT, software holds and drains the block, flushes, writes them and clears hold, and the
+       decoder applies them from the next frame's sequence number.
      - ``test=idle``
    * - FRAME written while a frame is open
      - the order is free for the open frame, and the frames after it follow the new setting. No

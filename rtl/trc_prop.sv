@@ -425,6 +425,45 @@ module trc_prop
     end
   end
 
+  // FILTER COPIES
+  // Each cluster takes one copy of FILTER in its cycle 0 and carries it with its rows, so a
+  // write during the pass changes none of its reads.  A row keeps only the fields that it or a
+  // later row reads: qshift up to the quantizer, ry up to the side row and rz one row further.
+  logic [11:0] filter_row [QUANT_ROW+1];   // qshift, rz, ry
+  logic [7:0]  noise_row [SIDE_ROW+1];     // rz, ry
+  logic [3:0]  noise_z_row [WRITE_ROW+1];
+
+  if (QUANT_ROW + 1 > SIDE_ROW || WRITE_ROW != SIDE_ROW + 1) begin : g_filter_rows
+    $error("the FILTER copies assume the quantizer before the side row and the write row after it");
+  end
+
+  trc_row_store #(.WIDTH(12), .ROWS(QUANT_ROW + 1), .LOAD_EDGE(1)) u_filter_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  ({cfg_qshift, cfg_rz, cfg_ry}),
+    .row_q      (filter_row)
+  );
+
+  trc_row_store #(.WIDTH(8), .ROWS(SIDE_ROW + 1), .LOAD_EDGE((QUANT_ROW + 1) * II)) u_noise_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  (filter_row[QUANT_ROW][7:0]),
+    .row_q      (noise_row)
+  );
+
+  trc_row_store #(.WIDTH(4), .ROWS(WRITE_ROW + 1), .LOAD_EDGE(WRITE_ROW * II)) u_noise_z_store (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .phase_next (phase_next),
+    .load_data  (noise_row[SIDE_ROW][7:4]),
+    .row_q      (noise_z_row)
+  );
+
   // ROW STEP AND COEFFICIENTS, CYCLE 2
   // Only steps of at most 15 rows are coded, so a and a^2 are kept in 5 and 8 bits.
   logic [7:0]        last_row;
@@ -472,9 +511,9 @@ module trc_prop
     assign stored = read_word[20*c +: 20];
 
     if (c == V_P00) begin : g_noise_y
-      assign chain_preset[c] = 24'(stored) + (24'sd1 <<< (5'(cfg_ry) + 5'd2));
+      assign chain_preset[c] = 24'(stored) + (24'sd1 <<< (5'(filter_row[0][3:0]) + 5'd2));
     end else if (c == V_P11) begin : g_noise_z
-      assign chain_preset[c] = 24'(stored) + (24'sd1 <<< (5'(cfg_rz) + 5'd2));
+      assign chain_preset[c] = 24'(stored) + (24'sd1 <<< (5'(filter_row[0][7:4]) + 5'd2));
     end else begin : g_plain
       assign chain_preset[c] = 24'(stored);
     end
@@ -882,8 +921,8 @@ module trc_prop
   always_ff @(posedge clk) begin
     residual_y1_q <= (23'(quant_y) <<< 2) - 23'(view[QUANT_ROW][V_XP0]);
     residual_z1_q <= (23'(quant_z) <<< 2) - 23'(view[QUANT_ROW][V_XP1]);
-    step_y1_q     <= quant_step(variance_y, $signed(cfg_qshift));
-    step_z1_q     <= quant_step(variance_z, $signed(cfg_qshift));
+    step_y1_q     <= quant_step(variance_y, $signed(filter_row[QUANT_ROW][11:8]));
+    step_z1_q     <= quant_step(variance_z, $signed(filter_row[QUANT_ROW][11:8]));
     escape1_q     <= (variance_y <= 24'sd0) || (variance_z <= 24'sd0);
   end
 
@@ -943,8 +982,9 @@ module trc_prop
     .clk          (clk),
     .reset_n      (reset_n),
     .phase_next   (phase_next),
-    .cfg_ry       (cfg_ry),
-    .cfg_rz       (cfg_rz),
+    .side_ry      (noise_row[SIDE_ROW][3:0]),
+    .side_rz      (noise_row[SIDE_ROW][7:4]),
+    .result_rz    (noise_z_row[WRITE_ROW]),
     .det          (pair_sum_q[TERM_LANE0[DET_TERM]]),
     .s00          (chain_sat[RECIP_ROW][V_P00]),
     .s01          (chain_sat[RECIP_ROW][V_P01]),
@@ -1086,14 +1126,15 @@ module trc_prop
       $error("a word value has no source");
     end
 
+    // Each INIT value is read only at its own field's edge, so unlike FILTER it takes no copy.
     if (c == V_X0) begin : g_y
       assign initial_value[c] = saturate20(48'($signed(late_cluster[19:0])) <<< 2);
     end else if (c == V_X1) begin : g_z
       assign initial_value[c] = saturate20(48'($signed(late_cluster[39:20])) <<< 2);
     end else if (c == V_P00) begin : g_p00
-      assign initial_value[c] = 20'sd1 <<< (5'(cfg_ry) + 5'd2);
+      assign initial_value[c] = 20'sd1 <<< (5'(noise_row[SIDE_ROW][3:0]) + 5'd2);
     end else if (c == V_P11) begin : g_p11
-      assign initial_value[c] = 20'sd1 <<< (5'(cfg_rz) + 5'd2);
+      assign initial_value[c] = 20'sd1 <<< (5'(noise_row[SIDE_ROW][7:4]) + 5'd2);
     end else if (c == V_P22) begin : g_p22
       assign initial_value[c] = cfg_init_p22;
     end else if (c == V_P33) begin : g_p33

@@ -8,8 +8,9 @@ module trc_recip
   input  logic               clk,
   input  logic               reset_n,
   input  logic [II-1:0]      phase_next,   // one-hot phase of the next cycle
-  input  logic [3:0]         cfg_ry,
-  input  logic [3:0]         cfg_rz,
+  input  logic [3:0]         side_ry,      // the cluster's own copy, SIDE_START to SIDE_START+II-1
+  input  logic [3:0]         side_rz,
+  input  logic [3:0]         result_rz,    // the same rz, one row later
 
   // INVERSE
   input  logic signed [40:0] det,          // cycle CYCLE_DET_READY-1
@@ -42,6 +43,10 @@ module trc_recip
 
   if (RECIP_LATENCY != 4) begin : g_recip_latency
     $error("trc_recip has five stages from the pair sum of det, RECIP_LATENCY must be 4");
+  end
+
+  if (SIDE_START % II != 0 || SCALE_START + 4 >= SIDE_START + II) begin : g_side_row
+    $error("the side products and the scaling must read ry and rz within the row from SIDE_START");
   end
 
   // PHASE COPIES
@@ -548,10 +553,11 @@ module trc_recip
     end
   end
 
-  assign shift_y   = 5'd18 - 5'(cfg_ry);
-  assign shift_z   = 5'd18 - 5'(cfg_rz);
+  // The x1 result is read in the first cycle of the next row, so it takes rz from that row.
+  assign shift_y   = 5'd18 - 5'(side_ry);
+  assign shift_z   = 5'd18 - 5'(side_rz);
   assign shift_w   = side_phase_q[at(SIDE_START + 2)] ? shift_y : shift_z;
-  assign shift_out = side_phase_q[at(SIDE_START + 5)] ? shift_y : shift_z;
+  assign shift_out = side_phase_q[at(SIDE_START + 5)] ? shift_y : 5'd18 - 5'(result_rz);
   assign preset    = (41'(offset_q) <<< shift_w) | ((41'sd1 <<< (shift_w - 5'd1)) - 41'sd1);
 
   // accumulate: preset at SIDE_START+3 and +6, subtract at +4, +5, +7 and +8
@@ -587,15 +593,15 @@ module trc_recip
   logic signed [5:0]  shift_cross [6];
   logic signed [21:0] bias_cross [6];
 
-  assign shift_p00 = 6'sd16 - 6'(2 * cfg_ry);
-  assign shift_p11 = 6'sd16 - 6'(2 * cfg_rz);
-  assign shift_p01 = 6'sd16 - 6'(cfg_ry) - 6'(cfg_rz);
-  assign bias_p00  = (22'sd1 <<< (5'd18 - 5'(cfg_ry))) + round_bias(shift_p00, 1'b1);
-  assign bias_p11  = (22'sd1 <<< (5'd18 - 5'(cfg_rz))) + round_bias(shift_p11, 1'b1);
+  assign shift_p00 = 6'sd16 - 6'(2 * side_ry);
+  assign shift_p11 = 6'sd16 - 6'(2 * side_rz);
+  assign shift_p01 = 6'sd16 - 6'(side_ry) - 6'(side_rz);
+  assign bias_p00  = (22'sd1 <<< (5'd18 - 5'(side_ry))) + round_bias(shift_p00, 1'b1);
+  assign bias_p11  = (22'sd1 <<< (5'd18 - 5'(side_rz))) + round_bias(shift_p11, 1'b1);
   assign bias_p01  = round_bias(shift_p01, 1'b1);
 
   for (genvar g = 0; g < 6; g++) begin : g_cross
-    assign shift_cross[g] = 6'(CROSS_SHIFT_BASE[g/2]) - 6'((g % 2 == 0) ? cfg_ry : cfg_rz);
+    assign shift_cross[g] = 6'(CROSS_SHIFT_BASE[g/2]) - 6'((g % 2 == 0) ? side_ry : side_rz);
     assign bias_cross[g]  = round_bias(shift_cross[g], 1'b0);
   end
 

@@ -5,8 +5,9 @@ module scale_distance_check
   input  logic               clk,
   input  logic               reset_n,
   input  logic [II-1:0]      phase_next,
-  input  logic [3:0]         cfg_ry,
-  input  logic [3:0]         cfg_rz,
+  input  logic [3:0]         side_ry,
+  input  logic [3:0]         side_rz,
+  input  logic [3:0]         result_rz,
   input  logic signed [40:0] det,
   input  logic signed [19:0] s00,
   input  logic signed [19:0] s01,
@@ -31,7 +32,7 @@ module scale_distance_check
   logic signed [19:0] mutant_result;
 
   trc_recip #(.SIDE_START(SIDE_START), .SCALE_START(SCALE_START)) u_design (
-    .clk, .reset_n, .phase_next, .cfg_ry, .cfg_rz, .det, .s00, .s01, .s11,
+    .clk, .reset_n, .phase_next, .side_ry, .side_rz, .result_rz, .det, .s00, .s01, .s11,
     .si00 (), .si01 (), .si11 (),
     .side_si00, .side_si01, .side_si11, .side_q_y, .side_q_z, .side_step_y, .side_step_z,
     .side_xp0, .side_xp1, .side_gain,
@@ -39,7 +40,7 @@ module scale_distance_check
   );
 
   trc_recip_mutant #(.SIDE_START(SIDE_START), .SCALE_START(SCALE_START)) u_mutant (
-    .clk, .reset_n, .phase_next, .cfg_ry, .cfg_rz, .det, .s00, .s01, .s11,
+    .clk, .reset_n, .phase_next, .side_ry, .side_rz, .result_rz, .det, .s00, .s01, .s11,
     .si00 (), .si01 (), .si11 (),
     .side_si00, .side_si01, .side_si11, .side_q_y, .side_q_z, .side_step_y, .side_step_z,
     .side_xp0, .side_xp1, .side_gain,
