@@ -320,7 +320,8 @@ An access ends with ``pslverr`` high, ``prdata`` zero and no effect in these cas
   1 or 2, or with column 7 in TS_ADDR;
 - a table entry is written while a swap is pending;
 - the access goes to any register but ID, and a core reset is active at any point of the access,
-  as seen in ``pclk``.
+  as seen in ``pclk``. A table entry write or a TS_CMD write of 2 that has already reached its SRAM
+  is the exception: the SRAM keeps it through the reset, and the access ends without an error.
 
 ID is answered in the ``pclk`` domain and reads normally during a core reset.
 
@@ -386,7 +387,8 @@ the bench checks only what holds either way.
      - the swap has taken effect when the next access reads STATUS
      - ``test=tables``, and the configuration step of every run
    * - an APB access and a core reset
-     - the access ends with ``pslverr``, and an aborted write has no effect after the reset
+     - the access ends with ``pslverr``, and an aborted write has no effect after the reset. A table
+       or track-store write that has already reached its SRAM is kept and ends without an error.
      - ``test=reset_core``, ``test=reset_both``
    * - an APB access that starts in the first ``pclk`` cycle after a core reset ends
      - it ends with ``pslverr`` while the APB side still sees the reset, and is otherwise served

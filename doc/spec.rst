@@ -650,10 +650,14 @@ second, so the first two stages form a plain two-flop synchronizer.
      - everything in the core, including configuration
 
 After a core reset every track's next cluster is sent raw and re-initializes the track, so a
-decoder that starts at the restart frame rebuilds every track. An APB access that meets a core
-reset ends with ``pslverr``, and the core side does not carry out a request that it saw before or
-during its reset. An access in progress when ``presetn`` falls is abandoned and may or may not
-have taken effect in the core. The first access after either reset is served normally.
+decoder that starts at the restart frame rebuilds every track. An APB write reaches a table or
+track-store SRAM no later than the ``clk`` edge at which the synchronized core reset falls, and
+such a write is kept. Its acknowledge rises by that edge and reaches ``pclk`` at most one edge
+after the copy of the core reset, so the access ends without an error. Any other APB access that
+meets a core reset ends with ``pslverr`` one ``pclk`` edge after the APB side first sees the copy,
+or at once if an acknowledge is already seen, and has no effect after the reset. An access in
+progress when ``presetn`` falls is abandoned and may or may not have taken effect in the core. The
+first access after either reset is served normally.
 
 Minimum lengths, which hold in function and in scan shift:
 

@@ -85,6 +85,7 @@ module schorl_trc (
   logic [63:0] ts_write_data;
   logic [63:0] ts_read_data;
   logic        ts_done;
+  logic        ts_sram_write;
 
   // TABLE ACCESS FROM APB
   logic        table_request;
@@ -94,6 +95,7 @@ module schorl_trc (
   logic [31:0] table_write_data;
   logic [31:0] table_read_data;
   logic        table_done;
+  logic        table_sram_write;
 
   // CLUSTER PATH
   logic        offer_valid;
@@ -173,6 +175,7 @@ module schorl_trc (
   trc_track_store u_track_store (
     .clk              (clk),
     .reset_n          (core_reset_n),
+    .reset_next_n     (core_reset_next_n),
     .read_enable      (read_enable),
     .read_track       (read_track),
     .read_word        (read_word),
@@ -185,7 +188,8 @@ module schorl_trc (
     .access_column    (ts_column),
     .access_write_data(ts_write_data),
     .access_read_data (ts_read_data),
-    .access_done      (ts_done)
+    .access_done      (ts_done),
+    .access_sram_write(ts_sram_write)
   );
 
   // PROPAGATION, RESIDUALS AND UPDATE
@@ -237,6 +241,7 @@ module schorl_trc (
   trc_rans u_rans (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .reset_next_n       (core_reset_next_n),
     .scan_en            (scan_en),
     .record_valid       (record_valid),
     .record_track       (record_track),
@@ -265,13 +270,15 @@ module schorl_trc (
     .table_index        (table_index),
     .table_write_data   (table_write_data),
     .table_read_data    (table_read_data),
-    .table_done         (table_done)
+    .table_done         (table_done),
+    .table_sram_write   (table_sram_write)
   );
 
   // REGISTER FILE AND APB
   trc_regfile u_regfile (
     .clk                (clk),
     .core_reset_n       (core_reset_n),
+    .core_reset_next_n  (core_reset_next_n),
     .pclk               (pclk),
     .apb_reset_n        (apb_reset_n),
     .apb_reset_next_n   (apb_reset_next_n),
@@ -309,13 +316,15 @@ module schorl_trc (
     .ts_write_data      (ts_write_data),
     .ts_read_data       (ts_read_data),
     .ts_done            (ts_done),
+    .ts_sram_write      (ts_sram_write),
     .table_request      (table_request),
     .table_write        (table_write),
     .table_context      (table_context),
     .table_index        (table_index),
     .table_write_data   (table_write_data),
     .table_read_data    (table_read_data),
-    .table_done         (table_done)
+    .table_done         (table_done),
+    .table_sram_write   (table_sram_write)
   );
 
   // PASS-THROUGH

@@ -24,7 +24,8 @@ module trc_apb_if (
   output logic [31:0] request_data,
   input  logic        acknowledge,        // clk domain
   input  logic        response_error,     // clk domain, stable while acknowledge is seen
-  input  logic [31:0] response_data       // clk domain, stable while acknowledge is seen
+  input  logic [31:0] response_data,      // clk domain, stable while acknowledge is seen
+  input  logic        response_kept       // clk domain, stable while acknowledge is seen
 );
 
   localparam logic [31:0] ID_VALUE = 32'h7C35_0001;
@@ -59,9 +60,11 @@ module trc_apb_if (
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
+  logic        reset_seen_q;   // core reset seen while the request is high
   logic        start;
   logic        answer_here;
   logic        raise;
+  logic        stopped;
   logic        abort;
   logic        complete;
 
@@ -72,9 +75,17 @@ module trc_apb_if (
   // for an access cut short by presetn has gone by then if presetn lasts three pclk plus four clk periods.
   assign raise = start && core_hit && core_running && !acknowledge_seen;
 
-  // The reset copy wins over an acknowledge seen at the same edge.
-  assign abort    = request_q && !core_running;
-  assign complete = request_q && core_running && acknowledge_seen;
+  // A write that its SRAM has taken is kept through a core reset and completes without an error. Its
+  // acknowledge rises no later than the source of the reset copy falls, so it is seen at most one edge after
+  // the reset copy. An access is therefore aborted one edge after the reset copy is first seen, or at once
+  // when the acknowledge seen belongs to an access that the reset undoes.
+  assign stopped  = !core_running || reset_seen_q;
+  assign abort    = request_q && stopped && (acknowledge_seen ? !response_kept : reset_seen_q);
+  assign complete = request_q && acknowledge_seen && (response_kept || !stopped);
+
+  always_ff @(posedge pclk) begin
+    reset_seen_q <= request_q && stopped;
+  end
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
@@ -95,7 +106,7 @@ module trc_apb_if (
     if (!apb_reset_n) begin
       pslverr_q <= 1'b0;
     end else begin
-      pslverr_q <= (answer_here && !id_hit) || abort || (complete && response_error);
+      pslverr_q <= (answer_here && !id_hit) || abort || (complete && response_error && !response_kept);
     end
   end
 

@@ -2,6 +2,7 @@
 module trc_rans (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         reset_next_n,
   input  logic         scan_en,
 
   // RECORDS
@@ -38,7 +39,8 @@ module trc_rans (
   input  logic [7:0]   table_index,
   input  logic [31:0]  table_write_data,
   output logic [31:0]  table_read_data,
-  output logic         table_done
+  output logic         table_done,
+  output logic         table_sram_write   // a shadow table SRAM takes a write at the next edge
 );
 
   localparam logic [23:0] STATE_LOW  = 24'h010000;
@@ -160,6 +162,8 @@ module trc_rans (
   assign prefetch_kind = entry[prefetch_pointer[2:0]].kind;
   assign table_refused = table_write && swap_pending;
 
+  // An APB access is not started into an SRAM at the edge at which the core reset falls. Every APB write
+  // then reaches its SRAM no later than that edge, where the register file can still acknowledge it.
   always_ff @(posedge clk) begin
     for (int context_index = 0; context_index < 2; context_index++) begin
       for (int set = 0; set < 2; set++) begin
@@ -170,12 +174,16 @@ module trc_rans (
           table_enable[context_index][set]  <= prefetch_go && prefetch_kind == 2'd0;
           table_writing[context_index][set] <= 1'b0;
         end else begin
-          table_enable[context_index][set]  <= table_request && int'(table_context) == context_index && !table_refused;
+          table_enable[context_index][set]  <= table_request && int'(table_context) == context_index &&
+                                               !table_refused && reset_next_n;
           table_writing[context_index][set] <= table_write;
         end
       end
     end
   end
+
+  assign table_sram_write = (table_enable[0][0] && table_writing[0][0]) || (table_enable[0][1] && table_writing[0][1])
+                         || (table_enable[1][0] && table_writing[1][0]) || (table_enable[1][1] && table_writing[1][1]);
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 2; set++) begin

@@ -2,6 +2,7 @@
 module trc_regfile (
   input  logic        clk,
   input  logic        core_reset_n,
+  input  logic        core_reset_next_n,
   input  logic        pclk,
   input  logic        apb_reset_n,
   input  logic        apb_reset_next_n,
@@ -50,6 +51,7 @@ module trc_regfile (
   output logic [63:0] ts_write_data,
   input  logic [63:0] ts_read_data,
   input  logic        ts_done,
+  input  logic        ts_sram_write,
 
   // TABLE ACCESS
   output logic        table_request,
@@ -58,7 +60,8 @@ module trc_regfile (
   output logic [7:0]  table_index,
   output logic [31:0] table_write_data,
   input  logic [31:0] table_read_data,
-  input  logic        table_done
+  input  logic        table_done,
+  input  logic        table_sram_write
 );
 
   // REGISTER WORD ADDRESSES
@@ -86,6 +89,7 @@ module trc_regfile (
   logic        acknowledge_q;
   logic        response_error_q;
   logic [31:0] response_data_q;
+  logic        write_kept_q;
 
   trc_apb_if u_apb_if (
     .pclk             (pclk),
@@ -105,7 +109,8 @@ module trc_regfile (
     .request_data     (request_data),
     .acknowledge      (acknowledge_q),
     .response_error   (response_error_q),
-    .response_data    (response_data_q)
+    .response_data    (response_data_q),
+    .response_kept    (write_kept_q)
   );
 
   // REQUEST SYNCHRONIZER
@@ -118,8 +123,9 @@ module trc_regfile (
   );
 
   // ARMING
-  // A request already high when the core leaves reset belongs to an access that APB ends with pslverr,
-  // so it is served only after it has been seen low. This holds for rst_n of at least two pclk plus four clk periods.
+  // A request already high when the core leaves reset belongs to an access that APB ends with pslverr or to
+  // a kept write that is already acknowledged, so it is served only after it has been seen low. This holds
+  // for rst_n of at least two pclk plus four clk periods.
   logic armed_q;
 
   always_ff @(posedge clk) begin
@@ -208,10 +214,26 @@ module trc_regfile (
     dropped_q <= state_q != STATE_IDLE && dropped;
   end
 
-  // An access whose request fell while it was served is finished without an acknowledge.
+  // KEPT WRITE
+  // The SRAMs keep their contents through the core reset, so a write is marked at the edge at which its SRAM
+  // takes it. The mark has no reset and lasts until the request falls.
+  logic sram_write;
+
+  assign sram_write = table_sram_write || ts_sram_write;
+
+  always_ff @(posedge clk) begin
+    write_kept_q <= request_seen && (write_kept_q || sram_write);
+  end
+
+  // ACKNOWLEDGE
+  // A kept write is acknowledged no later than the edge at which core_reset_n falls, because core_reset_n is
+  // also the source of the reset copy in pclk. The acknowledge then stays high through the reset until the
+  // request falls. An access whose request fell while it was served is finished without an acknowledge.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      acknowledge_q <= 1'b0;
+      acknowledge_q <= request_seen && write_kept_q;
+    end else if (!core_reset_next_n && (write_kept_q || sram_write)) begin
+      acknowledge_q <= request_seen;
     end else if (respond) begin
       acknowledge_q <= !dropped;
     end else if (!request_seen) begin

@@ -2,6 +2,7 @@
 module trc_track_store (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         reset_next_n,
 
   input  logic         read_enable,
   input  logic [8:0]   read_track,
@@ -17,11 +18,14 @@ module trc_track_store (
   input  logic [2:0]   access_column,
   input  logic [63:0]  access_write_data,
   output logic [63:0]  access_read_data,
-  output logic         access_done
+  output logic         access_done,
+  output logic         access_sram_write   // an SRAM takes the APB column write at the next edge
 );
 
   localparam int COLUMNS = 7;
   localparam int BANKS = 2;
+
+  logic [3:0] access_stage_q;
 
   // TRANSPORT BACK
   // An APB access enters where a filter write-back would, which is free while the filter is drained.
@@ -82,7 +86,13 @@ module trc_track_store (
   end
 
   // COLUMNS
-  logic [63:0] slice_word [COLUMNS];
+  // An APB access is not started into an SRAM at the edge at which the core reset falls. Every APB write
+  // then reaches its SRAM no later than that edge, where the register file can still acknowledge it.
+  logic [63:0]        slice_word [COLUMNS];
+  logic [COLUMNS-1:0] column_enabled;
+  logic               column_start;
+
+  assign column_start = reset_next_n || !access_stage_q[0];
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [BANKS-1:0] column_enable_q;
@@ -95,10 +105,12 @@ module trc_track_store (
       if (!reset_n) begin
         column_enable_q <= '0;
       end else begin
-        column_enable_q[0] <= back_columns_q[c] & ~back_track_q[8];
-        column_enable_q[1] <= back_columns_q[c] & back_track_q[8];
+        column_enable_q[0] <= back_columns_q[c] & ~back_track_q[8] & column_start;
+        column_enable_q[1] <= back_columns_q[c] & back_track_q[8] & column_start;
       end
     end
+
+    assign column_enabled[c] = |column_enable_q;
 
     always_ff @(posedge clk) begin
       column_write_q <= back_word_q[64*c +: 64];
@@ -132,7 +144,6 @@ module trc_track_store (
 
   // APB ACCESS
   // Both kinds take five cycles, and a read takes its column from the slice register.
-  logic [3:0] access_stage_q;
   logic       access_read_q;
   logic [2:0] access_column_q;
 
@@ -158,5 +169,7 @@ module trc_track_store (
       access_read_data <= slice_word[access_column_q];
     end
   end
+
+  assign access_sram_write = access_stage_q[1] && command_write_q && |column_enabled;
 
 endmodule

@@ -62,7 +62,7 @@ reason = "held by APB while the request is high, captured in clk once the synchr
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile/response_data_q*", "u_regfile/response_error_q*"]
+from = ["u_regfile/response_data_q*", "u_regfile/response_error_q*", "u_regfile/write_kept_q*"]
 reason = "held by the core while the acknowledge is high, taken in pclk once the synchronized acknowledge is seen"
 
 # UNREAD INPUTS
