@@ -655,7 +655,8 @@ track-store SRAM no later than the ``clk`` edge at which the synchronized core r
 such a write is kept. Its acknowledge rises by that edge and reaches ``pclk`` at most one edge
 after the copy of the core reset, so the access ends without an error. Any other APB access that
 meets a core reset ends with ``pslverr`` one ``pclk`` edge after the APB side first sees the copy,
-or at once if an acknowledge is already seen, and has no effect after the reset. An access in
+or at once if an acknowledge is already seen, and has no effect after the reset. The core side
+does not start a request that it saw before or during its reset. An access in
 progress when ``presetn`` falls is abandoned and may or may not have taken effect in the core. The
 first access after either reset is served normally.
 
