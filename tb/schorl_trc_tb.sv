@@ -1913,8 +1913,9 @@ module schorl_trc_tb;
     $display("reset sweep: %0d transfers, %0d ended with pslverr", sweep_cases, sweep_pslverr);
   endtask
 
-  // The sweep at the minimum lengths.  The reset edge steps through every clk cycle of the
-  // transfer, and the first access after the reset starts in its first pclk cycle, where a late
+  // The sweep at the minimum lengths.  The reset edge falls in three of the nine clk cycles of
+  // every pclk cycle of the transfer, a different three for each of the first three kinds of
+  // access, and the first access after the reset starts in its first pclk cycle, where a late
   // acknowledge or a request that was not withdrawn would show.  The minima are set by clk at
   // the scan shift rate, so the sweep also runs with clk at 100 MHz, in two places per cycle.
   task automatic reset_sweep_minimum(input bit core, input bit apb, input bit shift_rate);
@@ -2037,6 +2038,94 @@ module schorl_trc_tb;
              shift_rate ? string'(" at the shift rate") : string'(""), cases, errors, abandoned, first_refused);
   endtask
 
+  // A core reset at its minimum length falls in every clk cycle of a table or TS_CMD write, from two
+  // pclk cycles before the setup phase to one after pready. The SRAMs keep their contents through
+  // rst_n, so the word read back must be the old one after pslverr and the new one otherwise.
+  // TS_CMD goes to track 0 column 0, the reset value of TS_ADDR.
+  localparam int WRITE_ENTRY = 200;
+  int write_misses = 0;
+
+  task automatic reset_write_sweep(input int kind);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [11:0] entry;
+    bit err;
+    bit aborted;
+    longint window_ps;
+    int steps;
+    int errors;
+    real fall_ns;
+    string what;
+    phase = "sweeping minimum core resets over memory writes";
+    window_ps = 20000 + 10000 * (kind == 2 ? MEMORY_ACCESS_CYCLES : CORE_ACCESS_CYCLES);
+    steps = int'((window_ps + period_ps - 1) / period_ps);
+    errors = 0;
+    entry = (kind == 0 ? TABLE_Y : TABLE_Z) + 12'(4 * WRITE_ENTRY);
+    if (kind == 2) begin
+      old_word = {32'hC0C0_0000, 32'h0F0F_0000};
+      store_write(9'd0, 0, old_word);
+      what = "track 0 column 0";
+    end else begin
+      apb_read(entry, original);
+      old_word = {32'h0, original};
+      what = $sformatf("%s entry %0d", kind == 0 ? "TABLE_Y" : "TABLE_Z", WRITE_ENTRY);
+    end
+
+    for (int step = 0; step < steps; step++) begin
+      fall_ns = -20.0 + real'(step) * real'(period_ps) / 1000.0;
+      new_word = old_word ^ {32'hA5A5_0000 | 32'(step), 32'h5A5A_0000 | 32'(step)};
+      if (kind == 2) begin
+        apb_write(TS_WDATA_LO, new_word[31:0]);
+        apb_write(TS_WDATA_HI, new_word[63:32]);
+      end else
+        new_word[63:32] = 32'h0;
+
+      // the setup edge comes 25 ns after this edge, and the reset falls fall_ns from it
+      @(negedge pclk);
+      fork
+        begin
+          repeat (2) @(negedge pclk);
+          apb_at_once = 1'b1;
+          if (kind == 2)
+            apb_xfer(1'b1, TS_CMD, 32'h2, value, err, aborted);
+          else
+            apb_xfer(1'b1, entry, new_word[31:0], value, err, aborted);
+        end
+        begin
+          #(25.0 + fall_ns);
+          pulse_minimum(1'b1, 1'b0);
+        end
+      join
+      accepts_barred = 1'b1;
+      if (err)
+        errors++;
+
+      if (kind == 2) begin
+        first_core_access();
+        apb_write(TS_CMD, 32'h1);
+        apb_read(TS_RDATA_LO, word[31:0]);
+        apb_read(TS_RDATA_HI, word[63:32]);
+      end else begin
+        read_after_core_reset(entry, value);
+        word = {32'h0, value};
+      end
+      if (word !== (err ? old_word : new_word)) begin
+        write_misses++;
+        $display("%s reads %0x after a write that ended %s with rst_n falling %0.2f ns from its setup edge, expected the %s word %0x",
+                 what, word, err ? string'("with pslverr") : string'("without error"), fall_ns,
+                 err ? string'("old") : string'("new"), err ? old_word : new_word);
+      end
+      old_word = word;
+    end
+    if (kind != 2)
+      apb_write(entry, original);
+    $display("minimum core reset over %s writes: %0d reset times, %0d writes ended with pslverr",
+             kind == 0 ? string'("TABLE_Y") : kind == 1 ? string'("TABLE_Z") : string'("TS_CMD"), steps, errors);
+  endtask
+
   task automatic run_reset(input bit core, input bit apb, input bit random_start, input bit minimum_start);
     logic [31:0] value;
     bit stopped;
@@ -2137,6 +2226,12 @@ module schorl_trc_tb;
 
     reset_sweep_minimum(core, apb, 1'b0);
     reset_sweep_minimum(core, apb, 1'b1);
+    if (core && !apb) begin
+      for (int kind = 0; kind < 3; kind++)
+        reset_write_sweep(kind);
+      if (write_misses != 0)
+        fail($sformatf("%0d memory words disagree with the outcome of a write that a core reset met", write_misses));
+    end
 
     if (core) begin
       start_case(1'b0);

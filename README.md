@@ -114,8 +114,11 @@ unless a line names another run. Closed:
   routed block. The floorplan and scan rules pass in `make test`. Each own check was seen to fail on a
   bad input (see below).
 - The bench runs each reset at exactly its minimum (`rst_n` 60 ns, `presetn` 70 ns) alone and
-  together, swept through every `clk` cycle of a `pclk` cycle, with an access in the first cycle
-  after each, and has a run for every row of the interface document's table of meeting requests.
+  together, with an access in the first cycle after each, and has a run for every row of the
+  interface document's table of meeting requests. Over a FILTER read, a CTRL write, a TS_WDATA_LO
+  write and a table write the reset falls in three of the nine `clk` cycles of each `pclk` cycle,
+  a different three for each of the first three kinds. `test=reset_core` also steps a core reset at
+  its minimum through every `clk` cycle of TABLE_Y, TABLE_Z and TS_CMD writes and reads each word back.
 - Run 022 showed the top's layout clean at sign-off (0 routing violations, 0 DRC markers on the
   deck's 258 rules, LVS clean), at the timing given in its record.
 
