@@ -72,6 +72,7 @@
       "+test=grid",
       "+test=tables",
       "+test=idle",
+      "+test=filter_change",
       "+test=apb_store",
       "+test=passthrough",
       "+test=reset_core",

@@ -363,7 +363,7 @@ the bench checks only what holds either way.
        No cluster is lost or reordered. The stream carries no configuration. To change FILTER or
        INIT, software holds and drains the block, flushes, writes them and clears hold, and the
        decoder applies them from the next frame's sequence number.
-     - ``test=idle``
+     - ``test=idle``, ``test=filter_change``
    * - FRAME written while a frame is open
      - the order is free for the open frame, and the frames after it follow the new setting. No
        record is lost.

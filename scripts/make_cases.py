@@ -54,9 +54,10 @@ class Helix:
         self.noise = rng.uniform(1.5, 4.0)
         self.first = True
 
-    def next(self, rng):
+    def next(self, rng, step=None):
         if not self.first:
-            step = rng.choice((1, 1, 1, 1, 2, 3))
+            if step is None:
+                step = rng.choice((1, 1, 1, 1, 2, 3))
             self.row = (self.row + self.direction * step) & 0xFF
             self.y += self.dy * step + self.curve * step * step
             self.z += self.dz * step
@@ -352,6 +353,44 @@ def idle_case():
     return Case("idle", interleave(rng, helices, 25), frame=(48 << 8) | 16, records_only=True)
 
 
+# FILTER CHANGES IN FLIGHT
+# Each change sends one cluster to each of eight settled tracks while FILTER is written. The store
+# file holds two expected words for every such cluster, computed wholly with the setting before the
+# write and wholly with the one after it, with that setting's FILTER value in bits 475:464.
+CHANGE_TRACKS = 8
+CHANGE_FILTERS = [0x044, 0x155] * 8 + [0x044, 0x144]
+
+
+def filter_config(value):
+    qshift = (value >> 8) & 0xF
+    return flt.Config(ry=value & 0xF, rz=(value >> 4) & 0xF, qshift=qshift - 16 if qshift & 0x8 else qshift)
+
+
+def filter_change_case():
+    rng = random.Random(808)
+    changes = len(CHANGE_FILTERS) - 1
+    helices = [Helix(rng, track) for track in distinct_tracks(rng, CHANGE_TRACKS * changes)]
+    # three clusters a row apart settle every track under the reset setting
+    settle = []
+    for _ in range(3):
+        settle += [helix.next(rng, step=1) for helix in helices]
+    case = Case("filter_change", settle, config=filter_config(CHANGE_FILTERS[0]))
+    case.run()
+    settled = dict(case.store)
+
+    expected = []
+    for change in range(changes):
+        for helix in helices[CHANGE_TRACKS * change:CHANGE_TRACKS * (change + 1)]:
+            entry = helix.next(rng, step=1)
+            case.clusters.append(entry)
+            track, row, first, y, z = fields(entry)
+            for value in CHANGE_FILTERS[change:change + 2]:
+                result = flt.refit(flt.Track.unpack(settled[track]), True, first, row, y, z, filter_config(value))
+                expected.append((track | (value << 16), result.track.pack()))
+    case.store = expected
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
@@ -361,6 +400,8 @@ def main():
     cases = [workload_case(), roundtrip_case()] + reset_cases() + [grid_case(), tables_case(), store_case(), idle_case()]
     for case in cases:
         case.run()
+    cases.append(filter_change_case())
+    for case in cases:
         case.write(args.out)
         kinds = [sum(1 for r in case.records if r.kind == kind) for kind in (0, 1, 2)]
         print("%-10s %5d clusters %5d words, coded %d raw %d bypass %d" % (

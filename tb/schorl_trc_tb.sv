@@ -1576,6 +1576,135 @@ module schorl_trc_tb;
     apb_expect(FRAMES, 32'(frame_base + decoded_frames), "FRAMES after FILTER changed in traffic");
   endtask
 
+  // FILTER CHANGES IN FLIGHT
+  // Settled tracks take one cluster each on successive grid edges while FILTER is written, and
+  // every written-back word must be the one that the setting before or after the write gives for
+  // the whole pass. The setup edge of the write moves one clk cycle for each pair of changes, so
+  // that over the pairs the write lands in every cycle of a pass in both directions.
+  localparam int CHANGE_TRACKS = 8;
+  localparam int CHANGE_LEAD = 38;        // clk cycles from the first accept to the setup edge
+
+  function automatic string word_fields(logic [447:0] word, logic [447:0] old_word, logic [447:0] new_word);
+    string names [0:19];
+    string text;
+    names = '{"x0", "x1", "x2", "x3", "x4", "p00", "p01", "p02", "p03", "p04",
+              "p11", "p12", "p13", "p14", "p22", "p23", "p24", "p33", "p34", "p44"};
+    text = "";
+    for (int index = 0; index < 20; index++)
+      if (word[20 * index +: 20] !== old_word[20 * index +: 20] && word[20 * index +: 20] !== new_word[20 * index +: 20])
+        text = {text, $sformatf(" %s %0d (old %0d, new %0d)", names[index], $signed(word[20 * index +: 20]),
+                                $signed(old_word[20 * index +: 20]), $signed(new_word[20 * index +: 20]))};
+    if (word[447:400] !== old_word[447:400] && word[447:400] !== new_word[447:400])
+      text = {text, $sformatf(" row and hits %012x (old %012x, new %012x)", word[447:400], old_word[447:400], new_word[447:400])};
+    return text;
+  endfunction
+
+  task automatic change_filter_in_flight(input int change, input int first);
+    logic [31:0] old_filter;
+    logic [31:0] new_filter;
+    longint grid_edge;
+    longint edge_ps;
+    longint setup_ps;
+    longint now_ps;
+    int lead;
+    int tries;
+    bit stopped;
+    old_filter = 32'(store[1 + 2 * CHANGE_TRACKS * change][475:464]);
+    new_filter = 32'(store[2 + 2 * CHANGE_TRACKS * change][475:464]);
+    phase = $sformatf("writing FILTER 0x%03x over 0x%03x with clusters in flight", new_filter, old_filter);
+    apb_expect(FILTER, old_filter, "FILTER before a change in flight");
+    release_hold();
+    repeat (16) @(negedge clk);
+
+    // the first grid edge at which a pclk setup edge follows exactly lead cycles later
+    lead = CHANGE_LEAD + (change / 2) % 8;
+    grid_edge = grid_ref + ((cycle + 5 - grid_ref + II - 1) / II) * II;
+    tries = 0;
+    forever begin
+      edge_ps = clk_rise_ps + (grid_edge - cycle) * period_ps;
+      setup_ps = edge_ps + longint'(lead) * period_ps - period_ps / 2 - PCLK_OFFSET_PS;
+      setup_ps = PCLK_OFFSET_PS + ((setup_ps + 9999) / 10000) * 10000;
+      if ((setup_ps - edge_ps + period_ps / 2) / period_ps == longint'(lead))
+        break;
+      grid_edge += II;
+      tries++;
+      if (tries > 20)
+        fail($sformatf("no grid edge is followed by a pclk edge %0d cycles later", lead));
+    end
+
+    // offered at the falling edge before edge grid_edge - 3, so accepted at grid_edge
+    while (cycle < grid_edge - 5)
+      @(negedge clk);
+    fork
+      run_source(1'b0, first, first + CHANGE_TRACKS, 0, stopped);
+      begin
+        now_ps = longint'($realtime * 1000.0 + 0.5);
+        #(real'(setup_ps - 8000 - now_ps) / 1000.0);
+        apb_write(FILTER, new_filter);
+      end
+    join
+    if (last_accept[clusters[first + 1][8:0]] != grid_edge)
+      fail($sformatf("first cluster of change %0d accepted at edge %0d, expected grid edge %0d",
+                     change, last_accept[clusters[first + 1][8:0]], grid_edge));
+    hold_and_drain();
+  endtask
+
+  task automatic run_filter_change();
+    logic [447:0] word;
+    logic [447:0] old_word;
+    logic [447:0] new_word;
+    logic [63:0] data;
+    logic [8:0] track;
+    int settled;
+    int changes;
+    int with_old;
+    int with_new;
+    int with_neither;
+    bit stopped;
+    load_case("filter_change");
+    power_up();
+    settled = int'(records[0]);
+    changes = (int'(clusters[0]) - settled) / CHANGE_TRACKS;
+    start_case(1'b1);
+    compare_mode = 1;
+    bp_mode = 0;
+    run_source(1'b0, 1, settled, 0, stopped);
+    call(P_FINISH, frame_setting(), "settling the tracks");
+    compare_mode = 0;
+    for (int change = 0; change < changes; change++)
+      change_filter_in_flight(change, settled + CHANGE_TRACKS * change);
+
+    phase = "reading back the tracks";
+    with_old = 0;
+    with_new = 0;
+    with_neither = 0;
+    slow_clock(1'b1);
+    for (int index = 0; index < CHANGE_TRACKS * changes; index++) begin
+      track = store[1 + 2 * index][456:448];
+      old_word = store[1 + 2 * index][447:0];
+      new_word = store[2 + 2 * index][447:0];
+      for (int column = 0; column < 7; column++) begin
+        store_read(track, column, data);
+        word[64 * column +: 64] = data;
+      end
+      if (word === old_word)
+        with_old++;
+      else if (word === new_word)
+        with_new++;
+      else begin
+        with_neither++;
+        $display("track %0d, FILTER 0x%03x to 0x%03x in change %0d: neither setting gives%s", track,
+                 store[1 + 2 * index][475:464], store[2 + 2 * index][475:464], index / CHANGE_TRACKS,
+                 word_fields(word, old_word, new_word));
+      end
+    end
+    slow_clock(1'b0);
+    $display("FILTER written in flight %0d times, %0d to %0d cycles after the first accept: %0d clusters took the old setting, %0d the new, %0d neither",
+             changes, CHANGE_LEAD, CHANGE_LEAD + 7, with_old, with_new, with_neither);
+    if (with_neither != 0)
+      fail($sformatf("%0d of %0d clusters wrote back a word that neither FILTER setting gives", with_neither, with_old + with_new + with_neither));
+  endtask
+
   task automatic register_map();
     logic [31:0] value;
     bit err;
@@ -2265,6 +2394,7 @@ module schorl_trc_tb;
       "idle":         run_idle();
       "apb_store":    run_apb_store();
       "passthrough":  run_passthrough();
+      "filter_change": run_filter_change();
       "reset_core":   reset_kind = 1;
       "reset_apb":    reset_kind = 2;
       "reset_both":   reset_kind = 3;
