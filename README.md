@@ -69,7 +69,19 @@ flow (clock tree, placement regions, pin access, legalization). One change has b
 with run 011's crossings report as its reason: both reset synchronizers' first stages also drove
 the ready flops. Commit 85c05f1 adds a third stage to `trc_reset_sync`, so the ready flops take the
 second stage and the logic the third, and the first stage feeds only the second. The ready outputs
-still fall one edge before the reset reaches the logic. The outline that the 52% starting
+still fall one edge before the reset reaches the logic.
+
+Two repairs followed, each with a bench run that fails before it and passes after it:
+
+- Commit 4cb2db3: an APB table write or TS_CMD write of 2 that a core reset met could reach its
+  SRAM and still end with `pslverr`. Such a write is now marked when its SRAM takes it, and the
+  access ends without an error (`test=reset_core` steps a minimum core reset through every `clk`
+  cycle of these writes).
+- Commit fb904e6: a FILTER write that reached the core while clusters were in the loop could mix the
+  old and the new setting inside one cluster's update. Each cluster now carries one copy of ry, rz
+  and qshift through its pass (`test=filter_change`).
+
+The outline that the 52% starting
 utilization gives is fixed in `flow/floorplan_top.py` (commit 126af3e):
 
 | item | area (um2) |
