@@ -556,7 +556,10 @@ Other limits of the views:
   but not to the setup and hold checks.
 - ``cl_data[127:58]``, ``paddr[1:0]`` and ``penable`` have no arc, because nothing reads them.
   ``scan_en`` has no arc in function mode, and there is no Liberty view of shift mode, so scan timing
-  at chip level must use the netlist, the SPEF and ``schorl_trc_shift.sdc``.
+  at chip level must use the netlist, the SPEF and ``schorl_trc_shift.sdc``. That file holds
+  ``scan_en`` at 1 on the scan flops' SE pins and the lanes' ``scan_en`` pins, not on the port,
+  because a constant on a clock gate's SE pin turns off the gate's clock arc in OpenSTA and would
+  leave the registers behind it untimed. The gates' SE pins carry a false path instead.
 - ``rst_n`` and ``presetn`` have a setup arc only. They are asynchronous, and sign-off bounds only
   the wire to the first synchronizer stage (at most 1 ns), so the figure is no requirement on the
   chip.
