@@ -173,7 +173,7 @@ def sby_status(workdir):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Formal checks of the mutants 6, 17 and 97 that the bench cannot catch "
+        description="Formal checks of the mutants 7, 17 and 97 that the bench cannot catch "
                     "(needs yosys with read_slang, sby and yices). Run from any folder.")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "mutant_proofs"))
     args = parser.parse_args()
@@ -192,7 +192,7 @@ def main():
         write_scale_mutant(control, 1)
 
         jobs = [
-            ("6", "header_state", header_state_sby(out), {"zeros": "PASS", "reset": "PASS", "cover": "PASS"}),
+            ("7", "header_state", header_state_sby(out), {"zeros": "PASS", "reset": "PASS", "cover": "PASS"}),
             ("17", "scale_distance", scale_distance_sby(out), {"proof": "PASS"}),
             ("17 control, copy 1 inverted", "scale_control", scale_distance_sby(control), {"proof": "FAIL"}),
             ("97", "gain_shift", gain_shift_sby(out), {"zeros": "PASS", "reset": "PASS", "cover": "PASS"}),
@@ -211,7 +211,7 @@ def main():
             handle.write(STRUCTURE.format(cells=" ".join(os.path.join(FORMAL, name) for name in CELLS),
                                           rtl=" ".join(os.path.join(RTL, name) for name in RTL_FILES)))
         code = run(["yosys", "-q", "-l", os.path.join(out, "structure.log"), "-s", script], ROOT, log)
-        results.append(("6", "structure", "PASS", "PASS" if code == 0 else "FAIL"))
+        results.append(("7", "structure", "PASS", "PASS" if code == 0 else "FAIL"))
 
     failed = 0
     for mutant, check, want, got in results:

@@ -157,12 +157,13 @@ Open (each a row in `signoff/pending`):
   state-bus wire that the opened M7 at the mouth can add at about 190 um; run 025's write bus has
   3,011.5 um on M7 (run 022: 4,487.0 um, run 020: 2,207.2 um), and how much of it lies over the mouth was not
   measured.
-- Mutants: 28 of 30 and 19 of 20 caught, in top run 001 and again in the draw on the RTL of
-  85c05f1. The three survivors of that draw stay survivors in `signoff`, whose own proof of each
-  runs out of time. We found no input under which any of them reaches a port, and `scripts/prove_mutants.py` checks them as far as follows:
+- Mutants: 28 of 30 and 19 of 20 caught, in top run 001, in the draw on the RTL of 85c05f1 and
+  again on the RTL of 4a8a8fc, where the same three mutants survive and the header-state gate's is
+  numbered 7 (6 before). They stay survivors in `signoff`, whose own proof of each runs out of
+  time. We found no input under which any of them reaches a port, and `scripts/prove_mutants.py` checks them as far as follows:
   - 17 (bit 4 of the third shift distance in the second scale unit) is proved equivalent: the
     unit's result equals the design's for any inputs from the third cycle on.
-  - 6 (inverted clock at one header-state capture gate) is proved, with `scan_en` low and the ICG
+  - 7 (inverted clock at one header-state capture gate) is proved, with `scan_en` low and the ICG
     cell taken as a latch and an AND, to hold the design's value in every cycle in which the packer
     loads a header of that half. The register feeds only the output register, and its enable and
     data come from registers only, both checked on the netlist.
@@ -243,7 +244,7 @@ a missing file, a crash, a time-out or an unparsed line.
 | IR split: lane 0.5%, top 2.5%, sum 3% on each rail | `make ir-split` | a report whose IR check did not run, a top drop of 2.6% |
 | bus plan against the routed layout, writes `doc/bus_plan.rst` | `make bus-plan TOP_RUN=top-NNN` | a pass-through station flop moved out of its fence; drawn layouts with pass-through wire in the compute band, unrouted crossing nets, an output flop outside its rows, crossing M6 off the macros |
 | hand-off views read back: abstract pin by pin, slow and fast Liberty against routed timing at every port, both levels | `make check-views` | a pin moved to M6, one setup arc raised by 10 ps, a missing file, a deleted port, a truncated database, a time-out |
-| formal checks of the surviving mutants 6, 17 and 97, in `build/mutant_proofs/` (about 75 s) | `python3 scripts/prove_mutants.py` | bit 4 of the second distance copy (a control in the script), the comparisons of 6 and 97 without their cycle conditions |
+| formal checks of the surviving mutants 7, 17 and 97, in `build/mutant_proofs/` (about 75 s) | `python3 scripts/prove_mutants.py` | bit 4 of the second distance copy (a control in the script), the comparisons of 7 and 97 without their cycle conditions |
 
 In shift mode OpenSTA switches off a clock gate's CLK to GCLK arc when its SE pin is held at 1, so
 the flat timing script holds `scan_en` at the scan flops' SE pins instead of at the port.
