@@ -554,24 +554,24 @@ wire over macro bodies outside the corridor is neither counted nor reported, so 
 another SRAM column passes the check.
 
 The statement of work estimated the block at about 50,000 cells over both levels. Synthesis at
-``LANES`` = 8 gives 80,187 standard cells, the top's own 55,547 and 8 lanes of 3,080 (top run 025,
-commit 799895f), and this count replaces that estimate. The 19 SRAMs and the lane instances are
+``LANES`` = 8 gives 80,452 standard cells, the top's own 55,812 and 8 lanes of 3,080 (top run 026,
+commit 59d0f77), and this count replaces that estimate. The 19 SRAMs and the lane instances are
 not counted as cells of the top.
 
-.. list-table:: Synthesized cells by unit at ``LANES`` = 8 (top run 025)
+.. list-table:: Synthesized cells by unit at ``LANES`` = 8 (top run 026)
    :header-rows: 1
 
    * - Unit
      - Cells
      - Flops
    * - ``trc_prop`` without ``trc_recip``
-     - 17,457
-     - 3,579
+     - 17,751
+     - 3,628
    * - ``trc_recip``
-     - 11,801
+     - 11,751
      - 728
    * - ``trc_rans`` (record FIFO, table access, frame control)
-     - 5,781
+     - 5,866
      - 1,283
    * - ``trc_packer``
      - 3,734
@@ -580,14 +580,14 @@ not counted as cells of the top.
      - 3,572
      - 384
    * - ``trc_track_store``
-     - 6,259
+     - 6,265
      - 1,908
    * - ``trc_sched``
      - 3,040
      - 598
    * - ``trc_regfile`` with ``trc_apb_if``
-     - 2,393
-     - 407
+     - 2,323
+     - 409
    * - ``trc_passthru``
      - 1,152
      - 576
@@ -598,14 +598,14 @@ not counted as cells of the top.
      - 30
      - 6
    * - top
-     - 55,547
-     - 10,434
+     - 55,812
+     - 10,485
    * - ``trc_mac_lane``, 8 x 3,080
      - 24,640
      - 1,128
    * - both levels
-     - 80,187
-     - 11,562
+     - 80,452
+     - 11,613
 
 The count is about 60% over the first estimate because of what the schedule and the kit ask of the
 units:
@@ -620,7 +620,7 @@ units:
   the frame control and the byte packer that builds the 256-bit words.
 - ASAP7's scan flop has only an inverted output, so many flops carry an inverter. Every
   pass-through bit is one flop and one inverter at each station (1,152 cells), and the top's netlist
-  contains 8,916 inverters in all.
+  contains 8,999 inverters in all.
 
 Eight lanes are the fewest that meet both the throughput and the loop (section Static schedule),
 so fewer lanes cannot reduce the count.
