@@ -20,8 +20,7 @@ if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "func"} {
 
 # OpenSTA turns off the CLK to GCLK arc of the ICG cell while its SE pin is held at 1, which would leave every
 # register behind a clock gate without a clock in shift. The shift value is therefore held at the enables of
-# the scan flops and the lanes, and the gates' SE pins are left out of timing, because scan_en stays high for
-# the whole shift and never switches there.
+# the scan flops and the lanes, and scan_en stays timed into the gates' SE pins.
 if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "shift"} {
   set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
     -filter "lib_pin_name == SE"]
@@ -32,8 +31,13 @@ if {[info exists ::env(SIGNOFF_MODE)] && $mode eq "shift"} {
   if {[llength $scan_enables] == 0 || [llength $gate_enables] == 0} {
     error "shift mode: no scan flop, lane or clock gate enable found"
   }
+  # shift value on the enables
   set_case_analysis 1 $scan_enables
-  set_false_path -to $gate_enables
+
+  # scan_en's pclk delay also reaches the gates, which are all on clk. In shift both clocks run at the
+  # 10 ns shift period and the clk delay already times the gates, so the pclk view is bounded to one
+  # shift period in place of the 1 ns bound between the clocks. Hold keeps the false path between them.
+  set_max_delay -ignore_clock_latency $apb_period -from [get_clocks pclk] -through [get_ports scan_en] -to $gate_enables
 }
 
 # ON-CHIP VARIATION
