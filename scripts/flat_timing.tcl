@@ -81,7 +81,7 @@ set held_enables 0
 if {$::env(FLAT_MODE) eq "shift"} {
   foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
                  -filter "lib_pin_name == SE"] {
-    if {[sta::pin_case_logic_value $pin] eq "1"} {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
       incr held_enables
     }
   }
@@ -89,7 +89,7 @@ if {$::env(FLAT_MODE) eq "shift"} {
     fail "shift mode holds no scan flop's SE pin at 1"
   }
   foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-    if {[sta::pin_case_logic_value [get_pins [get_full_name $gate]/SE]] eq "1"} {
+    if {[sta::pin_sim_logic_value [get_pins [get_full_name $gate]/SE]] eq "1"} {
       fail "shift mode holds [get_full_name $gate]/SE at 1, which turns off the gate's clock"
     }
   }

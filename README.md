@@ -238,7 +238,7 @@ a missing file, a crash, a time-out or an unparsed line.
 |---|---|---|
 | scan shift through every chain, traced in the final netlist and simulated in Icarus | `make scan-shift` | two SI pins swapped, a lane's scan_out cut, an inverter on SE |
 | four-state reset: no control output unknown after each reset, gate netlist and RTL | `make reset-x` | a reset synchronizer's input cut, an output's reset removed |
-| flat timing of both levels, lane netlists and SPEF linked in, func and shift at SS and FF | `make flat-timing` | a cut period, a truncated SPEF, a missing input delay |
+| flat timing of both levels, lane netlists and SPEF linked in, func and shift at SS and FF | `make flat-timing` | a cut period, a truncated SPEF, a missing input delay, `scan_en` held at the port in shift (a clock gate's SE pin at 1) |
 | SLVT share at most 32% of cells | `make vt-share` | cells renamed to SLVT |
 | starting utilization within a point of 52% | `make start-utilization` | a core 20 um wider |
 | IR split: lane 0.5%, top 2.5%, sum 3% on each rail | `make ir-split` | a report whose IR check did not run, a top drop of 2.6% |
@@ -247,7 +247,8 @@ a missing file, a crash, a time-out or an unparsed line.
 | formal checks of the surviving mutants 7, 17 and 97, in `build/mutant_proofs/` (about 75 s) | `python3 scripts/prove_mutants.py` | bit 4 of the second distance copy (a control in the script), the comparisons of 7 and 97 without their cycle conditions |
 
 In shift mode OpenSTA switches off a clock gate's CLK to GCLK arc when its SE pin is held at 1, so
-the flat timing script holds `scan_en` at the scan flops' SE pins instead of at the port.
+the SDC holds `scan_en` at the scan flops' SE pins and the lanes' `scan_en` pins instead of at the
+port, and the flat timing script fails if shift holds no scan flop's SE pin or any gate's SE pin.
 
 Tools that the project needs and does not install: the `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys at
