@@ -11,23 +11,25 @@ ASAP7 for 900 MHz at SS, with 19 SRAMs and a hardened 20x20 multiply lane placed
 
 ## Targets and results
 
-Figures are from top run 025 (`runs/top-025.rst`): `make -k signoff` from a fresh clone and an empty
-build folder at commit 799895f, stopped at the start of the routed ECO and started again in the same
-folder at 4d5f283, whose inputs up to the first route's fill have the same content. Main's flow is
-that of 4d5f283. A row that names another run comes from that run. `runs/runs.rst` lists every run,
-and `runs/signoff.csv` holds the figures that run 025 recorded.
+Layout figures are from top run 025 (`runs/top-025.rst`): `make -k signoff` from a fresh clone and
+an empty build folder at commit 799895f, stopped at the start of the routed ECO and started again in
+the same folder at 4d5f283, whose inputs up to the first route's fill have the same content. That
+layout is of the RTL before the two repairs of commits 4cb2db3 and fb904e6 (section RTL freeze).
+Run 026 (`runs/top-026.rst`), the first on the repaired RTL, reached the routed ECO's first round
+and has no sign-off yet. A row that names another run comes from that run. `runs/runs.rst` lists
+every run, and `runs/signoff.csv` holds the figures that run 025 recorded.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 900 MHz | lane +92.5 ps, signed off; top +6.4 ps at sign-off, func and shift (run 022: -148.2 ps on 13 endpoints) | lane sign-off, top-025 |
 | hold at FF | met | lane +14.9 ps; top +0.2 ps at sign-off (run 022: -69.7 ps on 17); flat timing across both levels -1.0 ps on 2 endpoints | lane sign-off, top-025 |
-| throughput | at least 112 M clusters/s with two or more records a frame, about 95 with one (specification, Frames) | 112.4 (bench `workload`; the final netlist passes every bench run) | top-025 sign-off |
+| throughput | at least 112 M clusters/s with two or more records a frame, about 95 with one (specification, Frames) | 112.4 (bench `workload`, on the RTL of 4a8a8fc and in run 025; run 025's final netlist passes every bench run) | `signoff run --only bench`, top-025 sign-off |
 | track-update loop | at most 40 cycles | 39 (schedule proof, and seen at the port by the bench) | top-025 sign-off |
 | pass-through | exactly 2 cycles, bit-exact | 2, in RTL and in the final netlist | top-025 sign-off |
 | SLVT share | at most 32% of cells | 0.18% of 97,302 cells over both final netlists (172 SLVT cells, all in the top) | `scripts/vt_share.py`, top-025 |
 | starting utilization | 52% | 51.99%, which fixed the outline at RTL freeze | `scripts/start_utilization.py`, top-025 |
 | static IR drop | 3% per rail, 0.5% lane and 2.5% top | lane 0.315% (VSS), 0.185% (VDD); top 1.503% (VSS) and 1.457% (VDD) | lane sign-off, top-025 |
-| cell count | about 50,000 in the statement of work, corrected to 80,187 at LANES = 8 (specification, Floorplan) | 80,187 synthesized (top 55,547 and 8 lanes of 3,080); 70,838 placed in the top after the tree, repair and ECO | top-025 |
+| cell count | about 50,000 in the statement of work, corrected to 80,452 at LANES = 8 (specification, Floorplan) | 80,452 synthesized (top 55,812 and 8 lanes of 3,080) in run 026; run 025 placed 70,838 in the top after the tree, repair and ECO | top-026, top-025 |
 | layout | clean | routing 6 markers, 3 of them shorts; DRC 2 markers; LVS 3 shorts, all where the routed ECO's router ended (run 022: clean) | top-025 sign-off |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (26 checks); top SIGNOFF FAIL with 23 checks passed, routing, drc and lvs failed on the six markers, clocks open on port skew at SS, and slack and electrical failed only on run 022's pending rows (since removed) | lane sign-off, top-025 |
 
@@ -36,7 +38,11 @@ and `runs/signoff.csv` holds the figures that run 025 recorded.
 Release 1.0 has not been made. No run has yet taken the top from an empty build folder to SIGNOFF
 PASS at one commit. Run 025 comes closest: timing, slew, capacitance and clock slew pass at sign-off
 in both modes at every corner, and what fails is six routing markers at the end of the routed ECO
-and the port skew of the packer's output registers at SS.
+and the port skew of the packer's output registers at SS. Its layout is of the RTL before the two
+repairs after freeze, and of the shift constraints before `scan_en` moved to the scan flops'
+enables, so a release needs a new run in any case. Run 026, the first on the repaired RTL, ended its
+detailed routing at 5 markers and its first route's extraction at setup -60.8 ps (run 025: 77
+markers, -101.8 ps), and has not reached sign-off.
 
 | sign-off item | run 022 | run 025 |
 |---|---|---|
@@ -134,8 +140,15 @@ unless a line names another run. Closed:
 - Run 022 showed the top's layout clean at sign-off (0 routing violations, 0 DRC markers on the
   deck's 258 rules, LVS clean), at the timing given in its record.
 
-Open (each a row in `signoff/pending`):
+Open (each a row in `signoff/pending`, except the first):
 
+- The repaired RTL (commits 4cb2db3 and fb904e6) and the shift constraints that hold `scan_en` at
+  the scan flops' and lanes' enables (commit 302e645) have no signed-off layout. Run 026 took them
+  through detailed routing (5 markers) and into the routed ECO's first round, and it has no
+  sign-off. On the RTL, the bench runs `reset_core` and `filter_change` fail before the repairs and
+  pass after them, and the mutants check keeps its figures (below). The shift constraints pass the
+  early sign-off checks (constrained, exceptions, sdc) on run 026's placement. The items below are
+  run 025's, on the earlier RTL.
 - Routing, DRC and LVS: 6 routing markers after the routed ECO's second round, 3 of them shorts (M2,
   M3 and M4 to VSS), 2 at the south mouth of channel 2, 3 just east and north of it and one at lane
   4's edge, and 2 DRC markers on the M4 short. The round's router stopped at its 12th iteration with the count still falling (84,
@@ -181,12 +194,12 @@ Open (each a row in `signoff/pending`):
   abutted slices only the southernmost slice's pins can be reached (integration notes, found from
   the pin map, not tried at chip level).
 
-Next: the six markers are the smallest step. A third ECO round on run 025's database (trial
-top-025c, `runs/top-025c.rst`) cleared the three shorts, but the three spacing markers between signal
-wires and fixed shapes (an SRAM pin, a VDD strap, lane 4's edge) stayed through all three rounds, so
-their cause must be traced first. Then the packer's output gates must be balanced to the register mean, or the
-register root's delay chain sized on the finished tree. A full run from a fresh clone at one commit
-must then show both before release 1.0.
+Next: a full run on the repaired RTL, from a fresh clone at one commit, signed off in both modes.
+Run 026's build folder keeps every stage up to its first route, so it can be finished where it
+stopped. The spacing markers between signal wires and fixed shapes (an SRAM's shapes, a VDD strap)
+came back in run 026's first route, so their cause must be traced. The balance of port gates in
+trial top-026b (`runs/top-026b.rst`) addresses the port skew of run 025 and needs a run through
+routing before it goes on main.
 
 ## Building and testing
 
@@ -200,13 +213,15 @@ to its views and the top through placement repair, runs `signoff run --early` on
 databases, holds the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`), and
 compares the generated IR sources with `signoff/schorl_trc.power.toml`. `.ci/run` calls it as
 `make -j3 --output-sync=target test`, so the function checks run beside the lane's flow. From an
-empty build folder it took 15.6 minutes through `.ci/run` with an empty HOME on a fresh clone at
-commit bf26d92 (15 cores, shared with an 8-thread routed ECO), 14.3 minutes at 60b9adf, and 16.8 minutes at 99fdacb, and 12.4 minutes at 72293ec beside one
+empty build folder it took 23.0 minutes through `.ci/run` with an empty HOME on a fresh clone at
+commit 302e645, at the lowest priority beside a 10-thread detailed route, 15.6 minutes at bf26d92
+(15 cores, shared with an 8-thread routed ECO), 14.3 minutes at 60b9adf, and 16.8 minutes at 99fdacb, and 12.4 minutes at 72293ec beside one
 sign-off run. A rehearsal at d7eb0cd failed in the top's placement on the padding of the south mouth,
 which 99fdacb mended.
 
 `make -k signoff` from an empty build folder (run 025, 10 threads a stage) took 46 minutes to global
-routing and 80 minutes of detailed routing. The routed ECO took 1 minute of extraction, then about
+routing and 80 minutes of detailed routing; run 026 took 116 minutes to global routing, 86 of them
+in the global-route stage and 65 in its repair, and 110 minutes of detailed routing. The routed ECO took 1 minute of extraction, then about
 56 minutes for its first round (one restart on a pin without access point included) and 50 for its
 second, 4 minutes for its check of the routed areas, and the threshold swaps, GDS and final report
 about 5; sign-off of the top took 23 minutes, then the own checks and views about 15. Detailed
