@@ -621,8 +621,13 @@ scan ports have 40% of the shift period (4 ns) as their budget on each side. The
 held high during shift. The last scan-shift check (``make scan-shift`` in top run 025) shifted 851
 cycles through all 17 chains in a zero-delay Icarus simulation of the final netlist and passed,
 with the lengths and polarities above. It checks the connection and the polarity of each chain, not
-its timing. Shift timing is checked by sign-off in shift mode, whose setup was +481.7 ps at SS and
-hold +0.2 ps at FF in top run 025 (the same endpoint as in function mode).
+its timing. Shift timing is checked by sign-off in shift mode. In top run 025 it read setup +481.7 ps
+at SS and hold +0.2 ps at FF (the same endpoint as in function mode), but that run's constraints held
+``scan_en`` at the port, which turned off every clock gate's clock arc, so the scan links of the
+registers behind gates were not timed (5,400 of the top's 10,452 scan flops in run 026's
+placement). The constraints now
+hold ``scan_en`` at the scan flops' enables (Liberty views, above), and no routed run has yet been
+signed off with them.
 
 Keep-outs
 ---------
