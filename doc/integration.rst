@@ -705,8 +705,9 @@ configuration or an open point of the project's README, with figures from top ru
      - State in top run 025
      - Effect on the chip
    * - setup and hold
-     - met: setup +6.4 ps at SS and hold +0.2 ps at FF, in function and shift. The check still
-       fails, only because its pending row no longer matches a failure.
+     - met: setup +6.4 ps at SS and hold +0.2 ps at FF, in function and shift, where shift left
+       the registers behind clock gates untimed (section Scan). The check still fails, only
+       because its pending row no longer matches a failure.
      - none
    * - electrical
      - no pin over the 320 ps slew limit at any corner, and no pin over its capacitance limit. The
