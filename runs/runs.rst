@@ -487,3 +487,23 @@ Overflow is global-route overflow. DRC is the router's violation count.
      - 0
      - 3
      - not measured
+   * - top-026
+     - schorl_trc
+     - 59d0f77, clone moved to 302e645 after the tree stage (inputs of every flow stage unchanged), fresh clone, empty at the start
+     - make signoff on the repaired RTL: lane SIGNOFF PASS; global routing took 86 minutes, 65 of them in its repair; detailed routing 37,645 to 5 markers after 15 iterations in 110 minutes; first route extracted at setup -60.8 ps, hold -10.5 ps, 210 slew pins; the routed ECO's first round estimated setup -17.1 ps, hold +3.0 ps, 50 slew pins and was routing after two restarts on pins without access point; no sign-off
+     - -60.8 (first route, extracted)
+     - not read
+     - -10.5 (first route, extracted)
+     - 0
+     - 5
+     - not measured
+   * - top-026b
+     - schorl_trc
+     - 302e645 with port gates balanced to the register mean, run 026's tree stage again from its placement (scratch)
+     - the balance now finds port registers behind the scan flops' inverter and moves their gates either way; port registers at SS went from -45.6/+54.1 to -24.8/+52.7 ps of the register mean, out_data from -29.0/-4.3 to -13.2/+11.6 ps, with setup and hold at the end of the stage unchanged; not routed; not taken
+     - -8.3 (tree stage, flow view)
+     - not read
+     - +3.1 (tree stage, flow view)
+     - not routed
+     - not routed
+     - not measured
