@@ -323,12 +323,20 @@ def store_case():
     clusters[-1] |= POKE
 
     # y-z cross terms make the gains k21, k30 and k41 non-zero, where ordinary tracks keep them at zero
-    coupled = held_track(helices[2], p00=200, p01=60, p02=40, p03=10, p04=5, p11=180, p12=50, p13=30,
-                         p14=5, p22=300, p23=20, p24=10, p33=300, p34=10, p44=200)
+    cross = dict(p00=200, p01=60, p02=40, p03=10, p04=5, p11=180, p12=50, p13=30, p14=5, p22=300, p23=20,
+                 p24=10, p33=300, p34=10, p44=200)
+    coupled = held_track(helices[2], **cross)
     clusters.append(helices[3].next(rng) | POKE)
     clusters.append(step_track(helices[1], 10, 0))
     clusters.append(step_track(helices[2], 3, -2))
-    pokes = [(tracks[0], poked.pack()), (tracks[1], narrow.pack()), (tracks[2], coupled.pack())]
+
+    # residuals of opposite sign on a coupled track: the written-back x1, xp1 + rz_hat -
+    # round((si01*ry_hat + si11*rz_hat) / 2^(18-rz)), is 16 (4 u) from the value that si01*rz_hat gives
+    clusters[-1] |= POKE
+    opposed = held_track(helices[4], **cross)
+    clusters.append(step_track(helices[4], 40, -30))
+    pokes = [(tracks[0], poked.pack()), (tracks[1], narrow.pack()), (tracks[2], coupled.pack()),
+             (tracks[4], opposed.pack())]
     return Case("store", clusters, pokes=pokes)
 
 

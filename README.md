@@ -107,6 +107,13 @@ unless a line names another run. Closed:
   write and a table write the reset falls in three of the nine `clk` cycles of each `pclk` cycle,
   a different three for each of the first three kinds. `test=reset_core` also steps a core reset at
   its minimum through every `clk` cycle of TABLE_Y, TABLE_Z and TS_CMD writes and reads each word back.
+- The x1 update's term `si01 * ry_hat` reaches a port only in the store case (`test=apb_store`). In
+  every other case the model gives si01 = 0 at every coded cluster, since a track starts with no
+  y-z covariance and the y and z blocks do not mix. The store case writes four tracks over APB and
+  reads every used track back at its end; the fourth has y-z cross terms (si01 = -987), and its next
+  cluster has residuals of opposite sign (ry_hat 160, rz_hat -112), so its written-back x1 is 16
+  (4 u) from what `si01 * rz_hat` would give. The bench run of a copy of the RTL without the z
+  symbol's select in the reciprocal unit (`first_z`) fails there on track 136, column 0.
 
 Open (slew, routing, DRC, LVS and the bus plan are rows in `signoff/pending`):
 
