@@ -177,8 +177,8 @@ to its views and the top through placement repair, runs `signoff run --early` on
 databases, holds the placed top to the floorplan and scan rules (`scripts/check_floorplan.py`), and
 compares the generated IR sources with `signoff/schorl_trc.power.toml`. `.ci/run` calls it as
 `make -j3 --output-sync=target test`, so the function checks run beside the lane's flow. From an
-empty build folder it took 22.9 minutes through `.ci/run` with an empty HOME on a fresh clone at
-commit 9c2200c, beside a sign-off run of five checks.
+empty build folder it took 25.3 minutes through `.ci/run` with an empty HOME on a fresh clone at
+commit 79c51e5, with nothing else running.
 
 `make -k signoff` from an empty build folder (run 026, 10 threads a stage) took 116 minutes to
 global routing, 86 of them in the global-route stage and 65 in its repair, and 110 minutes of
